@@ -85,7 +85,7 @@ Pass-1 slots lost to the scoreboard                    0                0
 
 After the last write the extractor reads the sign plane of one column every four cycles, so three port cycles in four stay free for loading. It writes row 4 *c* + *q* of ``D`` five edges after the read of column *c* plus *q*, and hands the held samples to the estimator one every four cycles. A column waiting in the write buffer is written in any posterior port cycle that the decode and the extraction leave free, and at once while the decoder is idle.
 
-Controls that fan out across the lanes or a row of macro pins are registered in copies, and no copy drives more than 24 loads, counted through buffers and inverters. A 2:1 multiplexer takes its select in both polarities and counts twice, so every shift bit of a rotator level has 22 copies of 12 multiplexers each, and the write-data selects of the posterior and check-state macros are copied the same way. The lane-cycle window is one-hot from its counter on, so a window bit drives one AND-OR input per lane. Each lane group keeps its own copies of the window, the edge index, the first-block flag and the state-plane selects, and each lane its own window and first-block registers at stages 2 and 3. Every copy is a scalar or packed variable of its own generate block or module with a keep attribute, because synthesis merges registers with equal inputs and drops the attribute from unpacked arrays. The controller holds a block's shift until its next block, so each rotator takes the shift on plain registers, without an enable. The schedule ROM address in the controller and the extractor's held-bit columns are not copied in the RTL, and the cloning stage after placement splits them.
+Controls that fan out across the lanes or a row of macro pins are registered in copies. No copy drives more than 23 loads, counted through buffers and inverters, because the scan chain adds the next flop's scan input and the limit is 24. A 2:1 multiplexer takes its select in both polarities and counts twice, so every shift bit of a rotator level has 24 copies of at most 11 multiplexers each, and the write-data selects of the posterior and check-state macros are copied the same way. The lane-cycle window is one-hot from its counter on, so a window bit drives one AND-OR input per lane. Each lane group keeps its own copies of the window, the edge index, the first-block flag and the state-plane selects, and each lane its own window and first-block registers at stages 2 and 3. Every copy is a scalar or packed variable of its own generate block or module with a keep attribute, because synthesis merges registers with equal inputs and drops the attribute from unpacked arrays. The controller holds a block's shift, edge index and first-block flag until its next block, so the rotators and the lane-cycle registers take them without an enable. The schedule ROM address in the controller and the extractor's held-bit columns are not copied in the RTL, and the cloning stage after placement splits them.
 
 Each codeword makes these accesses:
 

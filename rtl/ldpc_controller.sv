@@ -7,8 +7,8 @@ module ldpc_controller
   import ldpc_decoder_pkg::*;
 #(
   parameter int LANES = 128,
-  parameter int WRITE_COPIES = 64,
-  parameter int CHECK_COPIES = 11
+  parameter int WRITE_COPIES = 144,
+  parameter int CHECK_COPIES = 24
 ) (
   input  logic        clk,
   // Reset leaves, one for each group of registers
@@ -31,7 +31,7 @@ module ldpc_controller
   output logic [1:0][7:0] check_address,
   output logic [1:0][CHECK_COPIES-1:0] check_write_state,
 
-  // Pass-1 block, read at the next edge
+  // Pass-1 block, read at the next edge. Shift, index and first flag hold until the next block.
   output logic        pass1_valid,
   output logic        pass1_lanes,
   output logic [7:0]  pass1_shift,
@@ -40,7 +40,7 @@ module ldpc_controller
   output logic        pass1_sign,
   output logic        pass1_parity,
 
-  // Pass-2 block, read at the next edge
+  // Pass-2 block, read at the next edge. Shift and index hold until the next block.
   output logic        pass2_valid,
   output logic [7:0]  pass2_shift,
   output logic [4:0]  pass2_index,
@@ -206,8 +206,6 @@ module ldpc_controller
       phase <= PHASE_READ1;
       slot <= 4'd0;
       bank <= 1'b0;
-      extract_column <= 7'd0;
-      extract_step <= 2'd0;
     end else begin
       if (decoding) begin
         phase <= phase_next;
@@ -222,19 +220,22 @@ module ldpc_controller
       if (end_decode) begin
         decoding <= 1'b0;
         extracting <= 1'b1;
-        extract_column <= 7'd0;
-        extract_step <= 2'd0;
       end
+      if (extracting && extract_step == 2'd3 && extract_column == 7'(ldpc_code_pkg::COLUMNS - 1))
+        extracting <= 1'b0;
+    end
+  end
 
-      // Extraction reads, one column every four cycles
-      if (extracting) begin
-        extract_step <= extract_step + 2'd1;
-        if (extract_step == 2'd3) begin
-          extract_column <= extract_column + 7'd1;
-          if (extract_column == 7'(ldpc_code_pkg::COLUMNS - 1))
-            extracting <= 1'b0;
-        end
-      end
+  // Extraction reads, one column every four cycles. They share the reset leaf of the
+  // state rows, because the sequencing leaf is full at 128 lanes.
+  always_ff @(posedge clk) begin
+    if (reset[3] || end_decode) begin
+      extract_column <= 7'd0;
+      extract_step <= 2'd0;
+    end else if (extracting) begin
+      extract_step <= extract_step + 2'd1;
+      if (extract_step == 2'd3)
+        extract_column <= extract_column + 7'd1;
     end
   end
 
@@ -445,12 +446,17 @@ module ldpc_controller
 
   always_ff @(posedge clk) begin
     post_address <= {bank, column_next};
-    pass1_shift <= extract_read ? extract_shift : p1_entry.shift;
-    pass1_index <= p1_entry.index;
-    pass1_first <= p1_entry.first;
+    if (issue1 || extract_read)
+      pass1_shift <= extract_read ? extract_shift : p1_entry.shift;
+    if (issue1) begin
+      pass1_index <= p1_entry.index;
+      pass1_first <= p1_entry.first;
+    end
     pass1_parity <= load_row ? p1_global_parity : p1_parity;
-    pass2_shift <= p2_entry.shift;
-    pass2_index <= p2_entry.index;
+    if (issue2) begin
+      pass2_shift <= p2_entry.shift;
+      pass2_index <= p2_entry.index;
+    end
     pass2_parity <= p2_parity;
     state_load_plane <= load_count;
     for (int x = 0; x < 2; x++) begin

@@ -32,16 +32,18 @@ module ldpc_decoder
 );
 
   localparam int H = Z / LANES;
-  localparam int SELECT = H > 1 ? $clog2(H) : 1;
   localparam int GROUP_LANES = 8;
   localparam int GROUPS = LANES / GROUP_LANES;
-  localparam int WRITE_COPIES = 64;
-  localparam int CHECK_COPIES = 11;
-  localparam int SELECT_COPIES = 11;
-  localparam int COPY_LOADS = 24;
+  localparam int MUX_SPAN = copy_span(2);
+  localparam int MUX_COPIES = copies_for(Z, 2);
+  localparam int WRITE_COPIES = 6 * MUX_COPIES;
+  localparam int CHECK_COPIES = MUX_COPIES;
+  localparam int SIGN_SPAN = copy_span(1);
+  localparam int SIGN_COPIES = copies_for(Z, 1);
   localparam int LEAVES_PER_BRANCH = 16;
   localparam int FIRST_GROUP_LEAF = 24;
-  localparam int BRANCHES = (FIRST_GROUP_LEAF + 2 * GROUPS + LEAVES_PER_BRANCH - 1) / LEAVES_PER_BRANCH;
+  localparam int LEAVES_PER_GROUP = 4;
+  localparam int BRANCHES = (FIRST_GROUP_LEAF + LEAVES_PER_GROUP * GROUPS + LEAVES_PER_BRANCH - 1) / LEAVES_PER_BRANCH;
 
   // Reset tree: branches, then leaves
   logic [BRANCHES-1:0] reset_branch;
@@ -64,7 +66,7 @@ module ldpc_decoder
     assign leaf[b * LEAVES_PER_BRANCH +: LEAVES_PER_BRANCH] = reset_leaf[b];
   end
 
-  // Leaves of the controller, port, check-state path, extractor, lane cycles and rotators, then two for each lane group
+  // Leaves of the controller, port, check-state path, extractor, lane cycles and rotators, then four for each lane group
   logic [7:0]  reset_controller;
   logic        reset_ports;
   logic        reset_check;
@@ -163,7 +165,7 @@ module ldpc_decoder
   for (genvar k = 0; k < 6; k++) begin : g_plane
     for (genvar i = 0; i < Z; i++) begin : g_bit
       assign load_plane[k][i] = load_llr[4 * i + (k < 4 ? k : 3)];
-      assign plane_write[k][i] = post_write_copies[(k * Z + i) / COPY_LOADS] ? row_plane[k][i] : load_plane[k][i];
+      assign plane_write[k][i] = post_write_copies[k * MUX_COPIES + i / MUX_SPAN] ? row_plane[k][i] : load_plane[k][i];
     end
   end
 
@@ -235,7 +237,7 @@ module ldpc_decoder
 
   for (genvar x = 0; x < 2; x++) begin : g_check_data
     for (genvar i = 0; i < Z; i++) begin : g_bit
-      assign check_write_data[x][i] = check_write_state[x][i / COPY_LOADS] ? state_row[i] : row_sign_all[i];
+      assign check_write_data[x][i] = check_write_state[x][i / MUX_SPAN] ? state_row[i] : row_sign_all[i];
     end
   end
 
@@ -259,17 +261,16 @@ module ldpc_decoder
     .read_data    (check_read_data[1])
   );
 
-  // Sign and state rows from the check-state macros, two edges after the command
+  // Sign and state rows from the check-state macros, two edges after the command.
+  // Each row comes through a one-hot macro select, all zero for the zero state load.
   logic         sign1_d1;
   logic         sign1_enable;
-  logic         zero_d1;
-  logic         parity1_d1;
+  logic [1:0]   macro1_d1;
   logic         sign2_d1;
   logic         sign2_enable;
-  logic         parity2_d1;
-  logic [SELECT_COPIES-1:0][0:0] zero_d2;
-  logic [SELECT_COPIES-1:0][0:0] parity1_d2;
-  logic [SELECT_COPIES-1:0][0:0] parity2_d2;
+  logic [1:0]   macro2_d1;
+  logic [SIGN_COPIES-1:0][1:0] macro1_d2;
+  logic [SIGN_COPIES-1:0][1:0] macro2_d2;
   logic [Z-1:0] sign1_s1;
   logic [Z-1:0] sign2_s1;
   logic         sign1_clk;
@@ -290,27 +291,20 @@ module ldpc_decoder
   end
 
   always_ff @(posedge clk) begin
-    zero_d1 <= state_zero;
-    parity1_d1 <= pass1_parity;
-    parity2_d1 <= pass2_parity;
+    macro1_d1 <= state_zero ? 2'b00 : (pass1_parity ? 2'b10 : 2'b01);
+    macro2_d1 <= pass2_parity ? 2'b10 : 2'b01;
   end
 
-  ldpc_decoder_replica #(.WIDTH(1), .COPIES(SELECT_COPIES)) u_zero_select (
+  ldpc_decoder_replica #(.WIDTH(2), .COPIES(SIGN_COPIES)) u_macro1_select (
     .clk (clk),
-    .d   (zero_d1),
-    .q   (zero_d2)
+    .d   (macro1_d1),
+    .q   (macro1_d2)
   );
 
-  ldpc_decoder_replica #(.WIDTH(1), .COPIES(SELECT_COPIES)) u_parity1_select (
+  ldpc_decoder_replica #(.WIDTH(2), .COPIES(SIGN_COPIES)) u_macro2_select (
     .clk (clk),
-    .d   (parity1_d1),
-    .q   (parity1_d2)
-  );
-
-  ldpc_decoder_replica #(.WIDTH(1), .COPIES(SELECT_COPIES)) u_parity2_select (
-    .clk (clk),
-    .d   (parity2_d1),
-    .q   (parity2_d2)
+    .d   (macro2_d1),
+    .q   (macro2_d2)
   );
 
   ldpc_clock_gate u_gate_sign1 (
@@ -328,62 +322,86 @@ module ldpc_decoder
   );
 
   for (genvar i = 0; i < Z; i++) begin : g_sign_row
-    localparam int C = i / COPY_LOADS;
+    localparam int C = i / SIGN_SPAN;
 
     always_ff @(posedge sign1_clk)
-      sign1_s1[i] <= !zero_d2[C] && (parity1_d2[C] ? check_read_data[1][i] : check_read_data[0][i]);
+      sign1_s1[i] <= (macro1_d2[C][1] && check_read_data[1][i]) || (macro1_d2[C][0] && check_read_data[0][i]);
 
     always_ff @(posedge sign2_clk)
-      sign2_s1[i] <= parity2_d2[C] ? check_read_data[1][i] : check_read_data[0][i];
+      sign2_s1[i] <= (macro2_d2[C][1] && check_read_data[1][i]) || (macro2_d2[C][0] && check_read_data[0][i]);
   end
 
-  // Lane cycles: each block takes Z / LANES of them, one edge after its command
-  logic       cycle1_valid;
-  logic       cycle1_lanes;
-  logic [SELECT-1:0] cycle1_window;
-  logic       cycle1_first;
-  logic [4:0] cycle1_index;
-  logic       cycle2_valid;
-  logic [SELECT-1:0] cycle2_window;
-  logic [4:0] cycle2_index;
+  // Lane cycles: each block takes H of them, one edge after its command. The window
+  // is one-hot, with one copy for the rotators and one for the lane groups.
+  logic         cycle1_valid;
+  logic         cycle1_lanes;
+  logic [H-1:0] window1_next;
+  logic [1:0][H-1:0] cycle1_window;
+  logic         cycle1_first;
+  logic [4:0]   cycle1_index;
+  logic         valid2_next;
+  logic [H-1:0] window2_next;
+  logic [1:0][H:0] cycle2;
+  logic         cycle2_valid;
+  logic [4:0]   cycle2_index;
 
   always_ff @(posedge clk) begin
     if (reset_cycles) begin
       cycle1_valid <= 1'b0;
       cycle1_lanes <= 1'b0;
-      cycle1_window <= '0;
-      cycle2_valid <= 1'b0;
-      cycle2_window <= '0;
-    end else begin
-      if (pass1_valid) begin
-        cycle1_valid <= 1'b1;
-        cycle1_lanes <= pass1_lanes;
-        cycle1_window <= '0;
-      end else if (cycle1_valid && cycle1_window != SELECT'(H - 1)) begin
-        cycle1_window <= cycle1_window + SELECT'(1);
-      end else begin
-        cycle1_valid <= 1'b0;
-        cycle1_lanes <= 1'b0;
-      end
-
-      if (pass2_valid) begin
-        cycle2_valid <= 1'b1;
-        cycle2_window <= '0;
-      end else if (cycle2_valid && cycle2_window != SELECT'(H - 1)) begin
-        cycle2_window <= cycle2_window + SELECT'(1);
-      end else begin
-        cycle2_valid <= 1'b0;
-      end
+    end else if (pass1_valid) begin
+      cycle1_valid <= 1'b1;
+      cycle1_lanes <= pass1_lanes;
+    end else if (!cycle1_valid || cycle1_window[0][H-1]) begin
+      cycle1_valid <= 1'b0;
+      cycle1_lanes <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pass1_valid) begin
-      cycle1_first <= pass1_first;
-      cycle1_index <= pass1_index;
+  always_comb begin
+    window1_next = cycle1_window[0];
+    if (reset_cycles)
+      window1_next = '0;
+    else if (pass1_valid)
+      window1_next = H'(1);
+    else if (cycle1_valid && !cycle1_window[0][H-1])
+      window1_next = cycle1_window[0] << 1;
+  end
+
+  ldpc_decoder_replica #(.WIDTH(H), .COPIES(2)) u_cycle1_window (
+    .clk (clk),
+    .d   (window1_next),
+    .q   (cycle1_window)
+  );
+
+  assign cycle2_valid = cycle2[0][H];
+
+  always_comb begin
+    valid2_next = cycle2_valid;
+    window2_next = cycle2[0][H-1:0];
+    if (reset_cycles) begin
+      valid2_next = 1'b0;
+      window2_next = '0;
+    end else if (pass2_valid) begin
+      valid2_next = 1'b1;
+      window2_next = H'(1);
+    end else if (cycle2_valid && !cycle2[0][H-1]) begin
+      window2_next = cycle2[0][H-1:0] << 1;
+    end else begin
+      valid2_next = 1'b0;
     end
-    if (pass2_valid)
-      cycle2_index <= pass2_index;
+  end
+
+  ldpc_decoder_replica #(.WIDTH(H + 1), .COPIES(2)) u_cycle2 (
+    .clk (clk),
+    .d   ({valid2_next, window2_next}),
+    .q   (cycle2)
+  );
+
+  always_ff @(posedge clk) begin
+    cycle1_first <= pass1_first;
+    cycle1_index <= pass1_index;
+    cycle2_index <= pass2_index;
   end
 
   // Rotators
@@ -399,7 +417,7 @@ module ldpc_decoder
       .block_valid  (pass1_valid),
       .block_shift  (pass1_shift),
       .cycle_valid  (cycle1_valid),
-      .cycle_window (cycle1_window),
+      .cycle_window (cycle1_window[0]),
       .window       (window1[k])
     );
 
@@ -411,7 +429,7 @@ module ldpc_decoder
       .block_valid  (pass2_valid),
       .block_shift  (pass2_shift),
       .cycle_valid  (cycle2_valid),
-      .cycle_window (cycle2_window),
+      .cycle_window (cycle2[0][H-1:0]),
       .window       (window2[k])
     );
   end
@@ -444,16 +462,18 @@ module ldpc_decoder
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     localparam int FIRST = g * GROUP_LANES;
 
+    localparam int GROUP_LEAF = FIRST_GROUP_LEAF + LEAVES_PER_GROUP * g;
+
     ldpc_lane_group_pass1 #(
       .LANES (LANES),
       .FIRST (FIRST),
       .COUNT (GROUP_LANES)
     ) u_pass1 (
       .clk          (clk),
-      .reset        (leaf[FIRST_GROUP_LEAF + 2 * g]),
+      .reset        (leaf[GROUP_LEAF +: 3]),
       .scan_en      (scan_en),
       .cycle_valid  (cycle1_lanes),
-      .cycle_window (cycle1_window),
+      .cycle_window (cycle1_window[1]),
       .cycle_first  (cycle1_first),
       .cycle_index  (cycle1_index),
       .plane_load   (plane_load_d1),
@@ -469,10 +489,10 @@ module ldpc_decoder
       .COUNT (GROUP_LANES)
     ) u_pass2 (
       .clk           (clk),
-      .reset         (leaf[FIRST_GROUP_LEAF + 2 * g + 1]),
+      .reset         (leaf[GROUP_LEAF + 3]),
       .scan_en       (scan_en),
-      .cycle_valid   (cycle2_valid),
-      .cycle_window  (cycle2_window),
+      .cycle_valid   (cycle2[1][H]),
+      .cycle_window  (cycle2[1][H-1:0]),
       .cycle_index   (cycle2_index),
       .copy          (copy_d1),
       .store_select  (store_select),

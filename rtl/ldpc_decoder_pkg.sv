@@ -6,7 +6,20 @@ package ldpc_decoder_pkg;
   localparam int ITERATIONS = 4;
   localparam int LAYERS = 12;
   localparam int BLOCKS = 275;
-  localparam int REPLICA_LOADS = 16;
+
+  // Largest load of one register copy, counted through buffers and inverters: 24 less the
+  // scan input of the next flop in its chain. A 2:1 multiplexer takes its select in both
+  // polarities, so it counts twice.
+  localparam int COPY_LOADS = 23;
+
+  // Items that one copy serves, and the copies that a number of items needs
+  function automatic int copy_span(int item_loads);
+    return COPY_LOADS / item_loads;
+  endfunction
+
+  function automatic int copies_for(int items, int item_loads);
+    return (items + copy_span(item_loads) - 1) / copy_span(item_loads);
+  endfunction
 
   // Posterior port phases
   localparam logic [1:0] PHASE_READ1 = 2'd0;

@@ -11,7 +11,6 @@ module ldpc_decoder_replica #(
   for (genvar i = 0; i < COPIES; i++) begin : g_copy
     (* keep *) logic [WIDTH-1:0] copy;
 
-    (* keep *)
     always_ff @(posedge clk)
       copy <= d;
 

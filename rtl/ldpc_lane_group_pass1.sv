@@ -4,16 +4,16 @@ module ldpc_lane_group_pass1
 #(
   parameter int LANES = 128,
   parameter int FIRST = 0,
-  parameter int COUNT = 8,
-  parameter int SELECT = LANES == 128 ? 1 : 2
+  parameter int COUNT = 8
 ) (
   input  logic                  clk,
-  input  logic                  reset,
+  // Reset leaves: controls and clock gates, then the two plane stages
+  input  logic [2:0]            reset,
   input  logic                  scan_en,
 
-  // Lane cycle of a block
+  // Lane cycle of a block, the window one-hot
   input  logic                  cycle_valid,
-  input  logic [SELECT-1:0]     cycle_window,
+  input  logic [Z/LANES-1:0]    cycle_window,
   input  logic                  cycle_first,
   input  logic [4:0]            cycle_index,
 
@@ -29,38 +29,48 @@ module ldpc_lane_group_pass1
 
   localparam int H = Z / LANES;
 
-  // Control pipeline
-  logic                  valid_a;
-  logic [SELECT-1:0]     window_a;
-  logic                  first_a;
-  logic [4:0]            index_a;
-  logic                  valid_b;
-  logic [SELECT-1:0]     window_b;
-  logic                  first_b;
-  logic [4:0]            index_b;
-  logic                  valid_c;
-  logic [4:0]            index_c;
-  logic                  valid_d;
-  logic [4:0]            index_d;
-  logic [STATE_BITS-1:0] plane_d2;
-  logic [STATE_BITS-1:0] plane_d3;
+  // Control pipeline, kept apart from the other groups' copies
+  logic                             valid_a;
+  (* keep *) logic [H-1:0]          window_a;
+  (* keep *) logic                  first_a;
+  (* keep *) logic [4:0]            index_a;
+  logic                             valid_b;
+  (* keep *) logic [H-1:0]          window_b;
+  (* keep *) logic                  first_b;
+  (* keep *) logic [4:0]            index_b;
+  logic                             valid_c;
+  (* keep *) logic [4:0]            index_c;
+  logic                             valid_d;
+  (* keep *) logic [4:0]            index_d;
+  logic [STATE_BITS-1:0]            plane_d2;
+  logic [STATE_BITS-1:0]            plane_d3;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset[0]) begin
       valid_a <= 1'b0;
       valid_b <= 1'b0;
       valid_c <= 1'b0;
       valid_d <= 1'b0;
-      plane_d2 <= '0;
-      plane_d3 <= '0;
     end else begin
       valid_a <= cycle_valid;
       valid_b <= valid_a;
       valid_c <= valid_b;
       valid_d <= valid_c;
-      plane_d2 <= plane_load;
-      plane_d3 <= plane_d2;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset[1])
+      plane_d2 <= '0;
+    else
+      plane_d2 <= plane_load;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset[2])
+      plane_d3 <= '0;
+    else
+      plane_d3 <= plane_d2;
   end
 
   always_ff @(posedge clk) begin
@@ -82,21 +92,21 @@ module ldpc_lane_group_pass1
 
   ldpc_clock_gate u_gate_window (
     .clk         (clk),
-    .enable      (valid_b | reset),
+    .enable      (valid_b | reset[0]),
     .test_enable (scan_en),
     .gated_clk   (clk_window)
   );
 
   ldpc_clock_gate u_gate_q (
     .clk         (clk),
-    .enable      (valid_c | reset),
+    .enable      (valid_c | reset[0]),
     .test_enable (scan_en),
     .gated_clk   (clk_q)
   );
 
   ldpc_clock_gate u_gate_new (
     .clk         (clk),
-    .enable      (valid_d | reset),
+    .enable      (valid_d | reset[0]),
     .test_enable (scan_en),
     .gated_clk   (clk_new)
   );
@@ -104,7 +114,7 @@ module ldpc_lane_group_pass1
   for (genvar b = 0; b < STATE_BITS; b++) begin : g_gate_old
     ldpc_clock_gate u_gate_old (
       .clk         (clk),
-      .enable      (plane_d3[b] | reset),
+      .enable      (plane_d3[b] | reset[0]),
       .test_enable (scan_en),
       .gated_clk   (clk_old[b])
     );
@@ -124,7 +134,7 @@ module ldpc_lane_group_pass1
       assign posterior_bits[k] = posterior[k][LANE];
     end
 
-    ldpc_lane_pass1 #(.LANES(LANES), .SELECT(SELECT)) u_lane (
+    ldpc_lane_pass1 #(.LANES(LANES)) u_lane (
       .clk_window    (clk_window),
       .clk_q         (clk_q),
       .clk_new       (clk_new),

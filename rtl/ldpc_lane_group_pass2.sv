@@ -4,16 +4,15 @@ module ldpc_lane_group_pass2
 #(
   parameter int LANES = 128,
   parameter int FIRST = 0,
-  parameter int COUNT = 8,
-  parameter int SELECT = LANES == 128 ? 1 : 2
+  parameter int COUNT = 8
 ) (
   input  logic                  clk,
   input  logic                  reset,
   input  logic                  scan_en,
 
-  // Lane cycle of a block
+  // Lane cycle of a block, the window one-hot
   input  logic                  cycle_valid,
-  input  logic [SELECT-1:0]     cycle_window,
+  input  logic [Z/LANES-1:0]    cycle_window,
   input  logic [4:0]            cycle_index,
 
   // Layer switch, two edges ahead, and the state plane of the next row
@@ -32,20 +31,24 @@ module ldpc_lane_group_pass2
 );
 
   localparam int H = Z / LANES;
+  localparam int WINDOW_COPIES = copies_for(COUNT, 3);
+  localparam int STORE_COPIES = copies_for(COUNT, H);
 
-  // Control pipeline
-  logic                  valid_a;
-  logic [SELECT-1:0]     window_a;
-  logic [4:0]            index_a;
-  logic                  valid_b;
-  logic [SELECT-1:0]     window_b;
-  logic [4:0]            index_b;
-  logic                  valid_c;
-  logic [SELECT-1:0]     window_c;
-  logic [4:0]            index_c;
-  logic [H-1:0]          row_enable;
-  logic                  copy_enable;
-  logic [STATE_BITS-1:0] store_plane;
+  // Control pipeline, kept apart from the other groups' copies
+  logic                             valid_a;
+  (* keep *) logic [H-1:0]          window_a;
+  (* keep *) logic [4:0]            index_a;
+  logic                             valid_b;
+  logic [WINDOW_COPIES-1:0][H-1:0]  window_b;
+  (* keep *) logic [H-1:0]          row_window_b;
+  (* keep *) logic [4:0]            index_b;
+  logic                             valid_c;
+  (* keep *) logic [H-1:0]          row_window_c;
+  (* keep *) logic [4:0]            index_old_c;
+  (* keep *) logic [4:0]            index_new_c;
+  logic [H-1:0]                     row_enable;
+  logic                             copy_enable;
+  logic [STORE_COPIES-1:0][STATE_BITS-1:0] store_plane;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -58,8 +61,7 @@ module ldpc_lane_group_pass2
       valid_a <= cycle_valid;
       valid_b <= valid_a;
       valid_c <= valid_b;
-      for (int q = 0; q < H; q++)
-        row_enable[q] <= valid_c && window_c == SELECT'(q);
+      row_enable <= valid_c ? row_window_c : '0;
       copy_enable <= copy;
     end
   end
@@ -67,11 +69,31 @@ module ldpc_lane_group_pass2
   always_ff @(posedge clk) begin
     window_a <= cycle_window;
     index_a <= cycle_index;
-    window_b <= window_a;
+    row_window_b <= window_a;
     index_b <= index_a;
-    window_c <= window_b;
-    index_c <= index_b;
-    store_plane <= store_select;
+    row_window_c <= row_window_b;
+    index_old_c <= index_b;
+    index_new_c <= index_b;
+  end
+
+  // Stage-2 window, three loads in every lane
+  for (genvar c = 0; c < WINDOW_COPIES; c++) begin : g_window
+    (* keep *) logic [H-1:0] window;
+
+    always_ff @(posedge clk)
+      window <= window_a;
+
+    assign window_b[c] = window;
+  end
+
+  // State plane of the next state row, one copy for each few lanes
+  for (genvar c = 0; c < STORE_COPIES; c++) begin : g_store
+    (* keep *) logic [STATE_BITS-1:0] plane;
+
+    always_ff @(posedge clk)
+      plane <= store_select;
+
+    assign store_plane[c] = plane;
   end
 
   // Clock gates, open during reset
@@ -124,16 +146,17 @@ module ldpc_lane_group_pass2
       assign posterior_bits[k] = posterior[k][LANE];
     end
 
-    ldpc_lane_pass2 #(.LANES(LANES), .SELECT(SELECT)) u_lane (
+    ldpc_lane_pass2 #(.LANES(LANES)) u_lane (
       .clk_copy      (clk_copy),
       .clk_window    (clk_window),
       .clk_q         (clk_q),
       .clk_row       (clk_row),
       .pass1_old     (pass1_old[i]),
       .pass1_new     (pass1_new[i]),
-      .window_select (window_b),
-      .index_q       (index_c),
-      .store_select  (store_plane),
+      .window_select (window_b[i * WINDOW_COPIES / COUNT]),
+      .index_old     (index_old_c),
+      .index_new     (index_new_c),
+      .store_select  (store_plane[i * STORE_COPIES / COUNT]),
       .sign_bits     (sign_bits),
       .posterior     (posterior_bits),
       .row_posterior (row_posterior[i]),

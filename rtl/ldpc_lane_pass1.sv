@@ -3,16 +3,15 @@
 module ldpc_lane_pass1
   import ldpc_decoder_pkg::*;
 #(
-  parameter int LANES = 128,
-  parameter int SELECT = LANES == 128 ? 1 : 2
+  parameter int LANES = 128
 ) (
   input  logic                  clk_window,
   input  logic                  clk_q,
   input  logic                  clk_new,
   input  logic [STATE_BITS-1:0] clk_old,
 
-  // Window controls, from the group
-  input  logic [SELECT-1:0]     window_select,
+  // One-hot window and first-block flag, from the group
+  input  logic [Z/LANES-1:0]    window_select,
   input  logic                  window_first,
 
   // Stage controls, from the group
@@ -45,40 +44,55 @@ module ldpc_lane_pass1
   end
 
   // Window
-  logic             sign_s2;
-  logic [SELECT-1:0] select_s2;
-  logic             first_s2;
+  logic         sign_s2;
+  (* keep *) logic [H-1:0] select_s2;
+  logic         first_s2;
 
   always_ff @(posedge clk_window) begin
-    sign_s2 <= sign_bits[window_select];
+    sign_s2 <= |(sign_bits & window_select);
     select_s2 <= window_select;
     first_s2 <= window_first;
   end
 
   // Stage 3
+  logic [STATE_BITS-1:0] old_selected;
   check_state old_current;
   logic [3:0] old_magnitude;
   logic       old_positive;
   logic [5:0] q_s3;
-  logic       first_s3;
+  (* keep *) logic first_min_s3;
+  (* keep *) logic first_rest_s3;
 
-  assign old_current = old_state[select_s2];
+  always_comb begin
+    old_selected = '0;
+    for (int q = 0; q < H; q++)
+      old_selected = old_selected | (old_state[q] & {STATE_BITS{select_s2[q]}});
+  end
+
+  assign old_current = old_selected;
   assign old_magnitude = message_magnitude(old_current.min1, old_current.min2, old_current.index, index_q);
   assign old_positive = !(old_current.parity ^ sign_s2);
 
   always_ff @(posedge clk_q) begin
     q_s3 <= add_message(posterior, old_magnitude, old_positive);
-    first_s3 <= first_s2;
+    first_min_s3 <= first_s2;
+    first_rest_s3 <= first_s2;
   end
 
-  // Stage 4, the state of the current check is always at position 0
+  // Stage 4, the state of the current check is always at position 0. The first-block
+  // flag comes in two copies, one for the least magnitudes and one for the rest.
+  check_state stored;
   check_state current;
   check_state updated;
   logic [5:0] absolute;
   logic [3:0] magnitude;
   logic       negative;
 
-  assign current = first_s3 ? STATE_INIT : new_state[0];
+  assign stored = new_state[0];
+  assign current.min1 = first_min_s3 ? STATE_INIT.min1 : stored.min1;
+  assign current.min2 = first_min_s3 ? STATE_INIT.min2 : stored.min2;
+  assign current.index = first_rest_s3 ? STATE_INIT.index : stored.index;
+  assign current.parity = first_rest_s3 ? STATE_INIT.parity : stored.parity;
   assign negative = q_s3[5];
   assign absolute = negative ? 6'(-q_s3) : q_s3;
   assign magnitude = absolute > 6'd15 ? 4'd15 : absolute[3:0];

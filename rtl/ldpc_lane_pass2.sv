@@ -3,8 +3,7 @@
 module ldpc_lane_pass2
   import ldpc_decoder_pkg::*;
 #(
-  parameter int LANES = 128,
-  parameter int SELECT = LANES == 128 ? 1 : 2
+  parameter int LANES = 128
 ) (
   input  logic                  clk_copy,
   input  logic                  clk_window,
@@ -15,8 +14,10 @@ module ldpc_lane_pass2
   input  check_state [Z/LANES-1:0] pass1_old,
   input  check_state [Z/LANES-1:0] pass1_new,
 
-  input  logic [SELECT-1:0]     window_select,
-  input  logic [4:0]            index_q,
+  // Group controls, the window one-hot
+  input  logic [Z/LANES-1:0]    window_select,
+  input  logic [4:0]            index_old,
+  input  logic [4:0]            index_new,
   input  logic [STATE_BITS-1:0] store_select,
 
   input  logic [Z/LANES-1:0]    sign_bits,
@@ -46,17 +47,19 @@ module ldpc_lane_pass2
   end
 
   // Window
-  logic sign_s2;
-  (* keep *) logic [SELECT-1:0] select_old_s2;
-  (* keep *) logic [SELECT-1:0] select_new_s2;
+  logic         sign_s2;
+  (* keep *) logic [H-1:0] select_old_s2;
+  (* keep *) logic [H-1:0] select_new_s2;
 
   always_ff @(posedge clk_window) begin
-    sign_s2 <= sign_bits[window_select];
+    sign_s2 <= |(sign_bits & window_select);
     select_old_s2 <= window_select;
     select_new_s2 <= window_select;
   end
 
   // Stage 3
+  logic [STATE_BITS-1:0] old_selected;
+  logic [STATE_BITS-1:0] new_selected;
   check_state old_current;
   check_state new_current;
   logic [5:0] q_s3;
@@ -67,11 +70,20 @@ module ldpc_lane_pass2
   logic       old_positive;
   logic [3:0] new_magnitude;
 
-  assign old_current = old_state[select_old_s2];
-  assign new_current = new_state[select_new_s2];
-  assign old_magnitude = message_magnitude(old_current.min1, old_current.min2, old_current.index, index_q);
+  always_comb begin
+    old_selected = '0;
+    new_selected = '0;
+    for (int q = 0; q < H; q++) begin
+      old_selected = old_selected | (old_state[q] & {STATE_BITS{select_old_s2[q]}});
+      new_selected = new_selected | (new_state[q] & {STATE_BITS{select_new_s2[q]}});
+    end
+  end
+
+  assign old_current = old_selected;
+  assign new_current = new_selected;
+  assign old_magnitude = message_magnitude(old_current.min1, old_current.min2, old_current.index, index_old);
   assign old_positive = !(old_current.parity ^ sign_s2);
-  assign new_magnitude = message_magnitude(new_current.min1, new_current.min2, new_current.index, index_q);
+  assign new_magnitude = message_magnitude(new_current.min1, new_current.min2, new_current.index, index_new);
 
   always_ff @(posedge clk_q) begin
     q_s3 <= add_message(posterior, old_magnitude, old_positive);
