@@ -40,6 +40,12 @@ check-stage-balance: $(FLOW_BUILD)/final.odb
 check-vt-mix: $(FLOW_BUILD)/final.odb
 	scripts/check_vt_mix $<
 
+# Clock insertion delay and skew by clock gate after the tree
+report-clock-tree: $(FLOW_BUILD)/cts.odb
+	@mkdir -p $(CHECKS)/clock_tree
+	scripts/report_clock_tree $< --corner typical --report $(CHECKS)/clock_tree/typical.rpt
+	scripts/report_clock_tree $< --corner slow --report $(CHECKS)/clock_tree/slow.rpt
+
 # Scan shift through the final netlist
 check-scan: $(FLOW_BUILD)/final.odb
 	scripts/scan_shift_sim $< --build $(CHECKS)/scan
@@ -67,4 +73,4 @@ power-sources: $(FLOW_BUILD)/pdn.odb
 own-checks: check-reset check-floorplan check-fanout check-stage-balance check-vt-mix check-scan check-bench-128
 
 .PHONY: ci synth-64 synth-128 synth-timing check-floorplan check-fanout check-stage-balance check-vt-mix check-scan
-.PHONY: check-reset check-bench-128 test-own-checks test-own-checks-placed power-sources own-checks
+.PHONY: check-reset check-bench-128 test-own-checks test-own-checks-placed power-sources own-checks report-clock-tree

@@ -15,6 +15,13 @@ place_pins -hor_layers M4 -ver_layers M5
 global_placement -density 0.6 -skip_io
 detailed_placement
 
+if {[info exists ::env(CASE_CTS)]} {
+  source $platform/setRC.tcl
+  read_sdc $::env(CASE_SDC)
+  clock_tree_synthesis -root_buf BUFx4_ASAP7_75t_L -buf_list {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+  detailed_placement
+}
+
 if {[info exists ::env(CASE_ROUTE)]} {
   source $platform/setRC.tcl
   set_routing_layers -signal M2-M7 -clock M2-M7

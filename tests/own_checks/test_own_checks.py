@@ -1,6 +1,7 @@
 """Each of the project's own checks, failing on a bad input and passing on its good twin."""
 
 import os
+import re
 import subprocess
 from pathlib import Path
 
@@ -17,9 +18,11 @@ def run(*command, **environment):
     return result.returncode, result.stdout + result.stderr
 
 
-def place(tmp_path, netlist, top, route=False):
-    database = tmp_path / f"{Path(netlist).stem}.odb"
+def place(tmp_path, netlist, top, route=False, tree_sdc=None):
+    database = tmp_path / f"{Path(netlist).stem}{'_tree' if tree_sdc else ''}.odb"
     extra = {"CASE_ROUTE": "1"} if route else {}
+    if tree_sdc:
+        extra |= {"CASE_CTS": "1", "CASE_SDC": tree_sdc}
     code, output = run("openroad", "-no_init", "-no_splash", "-exit", ROOT / "tests/own_checks/place_case.tcl",
                        CASE_NETLIST=CASES / netlist, CASE_TOP=top, CASE_DATABASE=database, **extra)
     assert code == 0 and database.exists(), output[-2000:]
@@ -81,6 +84,24 @@ def test_stage_balance(tmp_path):
     code, output = run(SCRIPTS / "check_stage_balance", place(tmp_path, "stage_balanced.v", "stage_pair", route=True),
                        "--sdc", CASES / "fanout.sdc", "--group", group)
     assert code == 0 and "PASS: 2 stages" in output
+
+
+def test_clock_tree(tmp_path):
+    sdc = CASES / "clock_tree.sdc"
+    tree = place(tmp_path, "clock_tree_gated.v", "clock_tree_case", tree_sdc=sdc)
+    code, output = run(SCRIPTS / "report_clock_tree", tree, "--sdc", sdc, "--report", tmp_path / "tree.rpt")
+    assert code == 0 and "registers: 12, insertion delay" in output and "DONE: 12 registers and 0 SRAMs" in output
+    assert "clock gate branches: 1, their means" in output and "8 registers ungated" in output
+    report = (tmp_path / "tree.rpt").read_text()
+    assert re.search(r"^clock_gate +4 ", report, flags=re.M) and re.search(r"^\(ungated\) +8 ", report, flags=re.M)
+    assert re.search(r"^held_q_reg\[3\]/CLK +out ", report, flags=re.M)
+
+    code, output = run(SCRIPTS / "report_clock_tree", tree, "--sdc", sdc, "--corner", "nominal", "--report", tmp_path / "x.rpt")
+    assert code != 0 and "FAIL: unknown corner nominal" in output
+
+    untreed = place(tmp_path, "clock_tree_gated.v", "clock_tree_case")
+    code, output = run(SCRIPTS / "report_clock_tree", untreed, "--sdc", sdc, "--report", tmp_path / "untreed.rpt")
+    assert code != 0 and "FAIL: no clock tree: clk reaches its sinks through no buffer or inverter" in output
 
 
 @pytest.mark.placed
