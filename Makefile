@@ -6,13 +6,15 @@ export NETLIST ?= $(SYNTH_NETLIST)
 export SDC := flow/constraints/ldpc_slice.sdc
 
 export FLOW_BUILD ?= build/flow
+# Placement and routing depend on the thread count, so it is pinned.
+export THREADS := 8
 FLOW := $(FLOW_BUILD)
 HANDOFF := build/handoff
 OPENROAD := openroad -no_init -exit
 KLAYOUT := klayout -zz
 CORNERS := slow typical fast
 
-.PHONY: all synth floorplan place cts route finish handoff signoff ci-place picture FORCE
+.PHONY: all synth floorplan place tree cts groute route finish handoff signoff ci-place picture FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -70,11 +72,17 @@ $(FLOW)/place.sha: $(FLOW)/scan.odb FORCE
 $(FLOW)/clone.sha: $(FLOW)/place.odb FORCE
 	$(call stamp,$(STAGE_INPUTS) flow/clone.tcl $(FLOW)/place.sha)
 
-$(FLOW)/cts.sha: $(FLOW)/clone.odb FORCE
-	$(call stamp,$(STAGE_INPUTS) flow/cts.tcl $(FLOW)/clone.sha)
+$(FLOW)/tree.sha: $(FLOW)/clone.odb FORCE
+	$(call stamp,$(STAGE_INPUTS) flow/tree.tcl $(FLOW)/clone.sha)
 
-$(FLOW)/route.sha: $(FLOW)/cts.odb FORCE
-	$(call stamp,$(STAGE_INPUTS) flow/route.tcl $(FLOW)/cts.sha)
+$(FLOW)/cts.sha: $(FLOW)/tree.odb FORCE
+	$(call stamp,$(STAGE_INPUTS) flow/cts.tcl $(FLOW)/tree.sha)
+
+$(FLOW)/groute.sha: $(FLOW)/cts.odb FORCE
+	$(call stamp,$(STAGE_INPUTS) flow/groute.tcl $(FLOW)/cts.sha)
+
+$(FLOW)/route.sha: $(FLOW)/groute.odb FORCE
+	$(call stamp,$(STAGE_INPUTS) flow/route.tcl $(FLOW)/groute.sha)
 
 $(FLOW)/finish.sha: $(FLOW)/route.odb FORCE
 	$(call stamp,$(STAGE_INPUTS) flow/finish.tcl $(FLOW)/route.sha)
@@ -84,7 +92,9 @@ $(FLOW)/%.odb: $(FLOW)/%.sha
 
 floorplan: $(FLOW)/pdn.odb
 place: $(FLOW)/clone.odb
+tree: $(FLOW)/tree.odb
 cts: $(FLOW)/cts.odb
+groute: $(FLOW)/groute.odb
 route: $(FLOW)/route.odb
 
 # Final database, GDS and timing views
@@ -115,9 +125,9 @@ handoff: finish
 	cp $(HANDOFF_FILES:%=$(FLOW)/%) $(HANDOFF)/
 	cp flow/constraints/*.sdc $(HANDOFF)/
 
-# Layout picture of any stage: make picture STAGE=place
+# Layout picture of a stage's existing database: make picture STAGE=clone
 STAGE ?= final
-picture: $(FLOW)/$(STAGE).odb
+picture:
 	echo "read_db $(FLOW)/$(STAGE).odb; write_def $(FLOW)/$(STAGE).def" > $(FLOW)/picture.tcl
 	$(OPENROAD) $(FLOW)/picture.tcl > /dev/null
 	$(KLAYOUT) -rd def_file=$(FLOW)/$(STAGE).def -rd png=$(FLOW)/$(STAGE).png -r flow/picture.py

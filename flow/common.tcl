@@ -1,6 +1,8 @@
 # Settings shared by the physical stages
 
-set_thread_count 4
+# The thread count is pinned by the Makefile, since placement and routing
+# results depend on it.
+set_thread_count $::env(THREADS)
 
 set design ldpc_slice
 set platform $::env(FLOW_HOME)/platforms/asap7

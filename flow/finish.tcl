@@ -4,9 +4,11 @@ source flow/common.tcl
 load_stage route 1
 
 # Fill
-# Every row is filled and the taps stay. Decap cells are left out, because
-# after routing they can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every row is filled and the taps stay, with fillers of both flavours, since
+# the placer fills next to each cell in its own threshold implant. Decap
+# cells are left out, because after routing they can break spacing to the
+# wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 check_power_grid -net VDD
@@ -17,7 +19,7 @@ check_power_grid -net VSS
 # router's patches.
 save_stage final
 write_def $build/final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build/final.v
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $build/final.v
 write_abstract_lef -bloat_occupied_layers $build/final.lef
 
 # Parasitics

@@ -1,5 +1,7 @@
 # Layout picture from a DEF: klayout -zz -rd def_file=X.def -rd png=X.png -r flow/picture.py
+# With -rd markers=REPORT, the boxes of a global-route congestion report are drawn on top.
 import os
+import re
 import pya
 
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
@@ -36,6 +38,7 @@ kinds = [
     ("register", 0xd04040, 0xd04040, 0),
     ("macro", 0x3060c0, 0x203880, 0),
     ("blockage", 0xffffff, 0x806000, 5),
+    ("congestion", 0xff00ff, 0xff00ff, 0),
 ]
 picture = pya.Layout()
 picture.dbu = source.dbu
@@ -63,6 +66,11 @@ blockage = source.find_layer(pya.LayerInfo("PLACEMENT_BLK"))
 if blockage is not None:
     for shape in top.shapes(blockage).each():
         canvas.shapes(layers["blockage"]).insert(shape.polygon)
+
+if "markers" in globals():
+    for x0, y0, x1, y1 in re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", open(markers).read()):
+        box = pya.DBox(float(x0), float(y0), float(x1), float(y1))
+        canvas.shapes(layers["congestion"]).insert(box.to_itype(picture.dbu))
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")

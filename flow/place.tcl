@@ -13,7 +13,9 @@ optimize_mirroring
 estimate_parasitics -placement
 
 # Setup
-repair_timing -setup -repair_tns 100
+# Gate cloning is left out, because it also copies clock gates, and the tree
+# builder then balances the copies' branches apart from the rest.
+repair_timing -setup -repair_tns 100 -skip_gate_cloning
 detailed_placement -max_displacement {60 30}
 optimize_mirroring
 check_placement -verbose

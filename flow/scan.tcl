@@ -184,19 +184,9 @@ close $chain_report
 write_scan_chains $build/scan_chains.txt
 
 # Legal placement
-# Global placement alone leaves cells over the monitor keep-out. Should a
-# fence be too full to legalize, the fences go and the cells are legalized
-# without them.
-if {[catch {detailed_placement -max_displacement {60 30}} message]} {
-  puts "Legalization in the lane fences failed ($message); legalizing without fences"
-  foreach region [$block getRegions] {
-    foreach group [$region getGroups] {
-      foreach inst [$group getInsts] { $group removeInst $inst }
-    }
-    odb::dbRegion_destroy $region
-  }
-  detailed_placement -max_displacement {60 30}
-}
+# Global placement alone leaves cells over the monitor keep-out, which only
+# legalization clears.
+detailed_placement -max_displacement {60 30}
 global_connect
 
 save_stage scan
