@@ -1,0 +1,96 @@
+# Clock tree, with the SRAM clock pins hung on the register tree
+
+source flow/common.tcl
+load_stage clone
+
+set block [ord::get_db_block]
+
+# SRAM clock pins off the tree
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of the registers. They are hung on the register tree afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend macro_clocks [list $pin [$pin getNet]]
+  $pin disconnect
+}
+
+# Tree
+# The trunks get no wide-spacing rule: at global route each such rule was
+# dropped again for congestion, one net per round of rerouting.
+clock_tree_synthesis \
+  -apply_ndr none \
+  -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -balance_levels \
+  -repair_clock_nets
+
+# SRAM clock pins onto the register tree
+# Each pin gets a copy of the leaf buffer nearest to it, driven from that
+# buffer's own input, so that the macro sits as many buffers down the tree
+# as the registers beside it. Long wires to the copies are buffered again.
+proc leaf_buffers {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+    set output [[$inst getFirstOutput] getNet]
+    if {$output eq "NULL"} continue
+    set below [leaf_buffers $output]
+    if {[llength $below]} {
+      lappend leaves {*}$below
+    } else {
+      foreach load [$output getITerms] {
+        set sink [[$load getInst] getMaster]
+        if {[$load isInputSignal] && ![$sink isBlock] && ![regexp {^(BUF|INV|CKINV)} [$sink getName]]} {
+          lappend leaves $inst
+          break
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+foreach entry $macro_clocks {
+  lassign $entry pin root
+  set macro [$pin getInst]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance ""
+  foreach buffer [leaf_buffers $root] {
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  set name [string map {. _ / _} [$macro getName]]
+  set copy [odb::dbInst_create $block [$best getMaster] clkbuf_$name]
+  [$copy findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$copy findITerm Y] connect $net
+  $pin connect $net
+  $copy setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $copy setPlacementStatus PLACED
+  puts [format "%s clock from a copy of %s, which stood %.1f um away" [$macro getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
+repair_clock_nets
+
+# Constraints on the built tree
+# Port budgets now count from the registers' mean clock arrival.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+report_cts -out_file $build/reports/tree_cts.rpt
+report_stage tree
+save_stage tree
+
