@@ -77,39 +77,44 @@ proc sta_pin {inst pin} {
   return [get_pins [string map {/ \\/} [$inst getName]]/$pin]
 }
 
-# Registers above the limit
-set wide {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm QN] getNet]
-  if {$net eq "NULL"} continue
-  set loads {}
-  set repeaters {}
-  fanout_tree $net 0 loads repeaters
-  if {[llength $loads] > $limit} {
-    lappend wide [list $inst $loads $repeaters [get_property [sta_pin $inst QN] slack_max]]
-  }
+proc free_name {name} {
+  set index 1
+  while {[$::block findInst ${name}_clone$index] ne "NULL"} { incr index }
+  return ${name}_clone$index
 }
-puts "Registers above $limit loads: [llength $wide]"
 
-set clone_list [open $build/clones.txt w]
-puts $clone_list "# Register clones of $design after placement, written by flow/clone.tcl"
-puts $clone_list "# clone original loads_of_original placed_slack_ps"
-set inverter_master [$db findMaster INVx2_ASAP7_75t_L]
+# Registers above the limit
+proc wide_registers {} {
+  global block limit
+  set wide {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    set repeaters {}
+    fanout_tree $net 0 loads repeaters
+    if {[llength $loads] > $limit} {
+      lappend wide [list $inst $loads $repeaters [get_property [sta_pin $inst QN] slack_max]]
+    }
+  }
+  return $wide
+}
 
-foreach entry $wide {
+# One register and its copies
+# The chain successor follows the last copy, so every copy keeps one load
+# free for it. Loads behind an inverter get an inverter of their own copy.
+proc clone_register {entry} {
+  global block limit clone_list inverter_master
   lassign $entry inst loads repeaters slack
   set name [$inst getName]
   set master [$inst getMaster]
   set output [[$inst findITerm QN] getNet]
 
-  # The chain successor follows the last copy, so every copy keeps one
-  # load free for it.
   set successor {}
   set functional {}
   foreach load $loads {
-    set iterm [lindex $load 0]
-    if {[is_chain_link $iterm]} {
+    if {[is_chain_link [lindex $load 0]]} {
       set successor $load
     } else {
       lappend functional $load
@@ -118,7 +123,6 @@ foreach entry $wide {
   set parts [expr {int(ceil([llength $functional] / double($limit - 1)))}]
   set groups [split_loads $functional $parts]
 
-  # Strip the old buffer tree
   foreach load $loads { [lindex $load 0] disconnect }
   foreach repeater [lsort -unique $repeaters] {
     set net [[$repeater getFirstOutput] getNet]
@@ -128,30 +132,28 @@ foreach entry $wide {
     }
   }
 
-  # One copy for each group
-  set previous $inst
-  set index 0
+  set previous ""
   foreach group $groups {
-    if {$index == 0} {
+    if {$previous eq ""} {
       set copy $inst
       set net $output
     } else {
-      set copy [odb::dbInst_create $block $master ${name}_clone$index]
+      set copy [odb::dbInst_create $block $master [free_name $name]]
       foreach pin {CLK D SE} {
         set pin_net [[$inst findITerm $pin] getNet]
         if {$pin_net ne "NULL"} { [$copy findITerm $pin] connect $pin_net }
       }
-      set net [odb::dbNet_create $block ${name}_clone${index}_q]
+      set net [odb::dbNet_create $block [$copy getName]_q]
       [$copy findITerm QN] connect $net
       [$copy findITerm SI] connect [[$previous findITerm QN] getNet]
-      puts $clone_list [format "%s %s %d %.1f" ${name}_clone$index $name [llength $loads] $slack]
+      puts $clone_list [format "%s %s %d %.1f" [$copy getName] $name [llength $loads] $slack]
     }
 
     set xs [lmap load $group { lindex [location [lindex $load 0]] 0 }]
     set ys [lmap load $group { lindex [location [lindex $load 0]] 1 }]
     set x [expr {round(([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
     set y [expr {round(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
-    if {$index > 0} {
+    if {$copy ne $inst} {
       $copy setLocation $x $y
       $copy setPlacementStatus PLACED
     }
@@ -162,8 +164,8 @@ foreach entry $wide {
       if {$parity} { lappend inverted $iterm } else { $iterm connect $net }
     }
     if {[llength $inverted]} {
-      set inverter [odb::dbInst_create $block $inverter_master ${name}_clone${index}_inverter]
-      set inverted_net [odb::dbNet_create $block ${name}_clone${index}_qn]
+      set inverter [odb::dbInst_create $block $inverter_master [$copy getName]_inverter]
+      set inverted_net [odb::dbNet_create $block [$copy getName]_qn]
       [$inverter findITerm A] connect $net
       [$inverter findITerm Y] connect $inverted_net
       $inverter setLocation $x $y
@@ -171,12 +173,29 @@ foreach entry $wide {
       foreach iterm $inverted { $iterm connect $inverted_net }
     }
     set previous $copy
-    incr index
   }
   if {[llength $successor]} {
     [lindex $successor 0] connect [[$previous findITerm QN] getNet]
   }
 }
+
+set clone_list [open $build/clones.txt w]
+puts $clone_list "# Register clones of $design after placement, written by flow/clone.tcl"
+puts $clone_list "# clone original loads_of_original placed_slack_ps"
+set inverter_master [$db findMaster INVx2_ASAP7_75t_L]
+
+# Rounds
+# A copy adds a load to whatever drives its data input, which can push
+# that register over the limit in turn, so the search repeats until no
+# register is left above it.
+for {set round 1} {$round <= 6} {incr round} {
+  set wide [wide_registers]
+  puts "Round $round: [llength $wide] registers above $limit loads"
+  if {![llength $wide]} break
+  foreach entry $wide { clone_register $entry }
+  estimate_parasitics -placement
+}
+if {[llength $wide]} { error "[llength $wide] registers still drive more than $limit loads" }
 close $clone_list
 global_connect
 write_scan_chains $build/scan_chains.txt
@@ -187,7 +206,7 @@ repair_design
 detailed_placement -max_displacement {60 30}
 optimize_mirroring
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_gate_cloning
 detailed_placement -max_displacement {60 30}
 check_placement -verbose
 global_connect
