@@ -1,10 +1,12 @@
 // One register that drives 30 loads through two buffers and their inverters
-module fanout_pair (clk, d, y);
+module fanout_pair (clk, d, y, held);
   input clk;
   input d;
   output [29:0] y;
+  output held;
   wire q, q_clone, b0, b1;
 
+  DFFHQNx1_ASAP7_75t_L \held[0]_reg  (.CLK(clk), .D(d), .QN(held));
   DFFHQNx1_ASAP7_75t_L q_reg (.CLK(clk), .D(d), .QN(q));
   BUFx4_ASAP7_75t_L b0_buffer (.A(q), .Y(b0));
   BUFx4_ASAP7_75t_L b1_buffer (.A(q), .Y(b1));

@@ -73,7 +73,7 @@ def test_fanout(tmp_path):
     assert code != 0 and "q_reg drives 30 loads" in output
     code, output = run(SCRIPTS / "check_fanout", place(tmp_path, "fanout_cloned.v", "fanout_pair"),
                        "--synth", synthesized, "--sdc", CASES / "fanout.sdc")
-    assert code == 0 and "q_reg_clone1" in output and "PASS" in output
+    assert code == 0 and "q_reg_clone1" in output and "PASS" in output and ", 1 clones" in output
 
 
 def test_stage_balance(tmp_path):
