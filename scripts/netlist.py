@@ -69,7 +69,10 @@ class Netlist:
     def _instance(self, tokens, statement):
         cell, name = tokens[0], tokens[1].lstrip("\\")
         instance = Instance(cell, name)
-        for pin, value in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", statement):
+        # Pins are read after the instance name, whose escaped form can end
+        # in ".word (" and would read as a pin.
+        connections = statement[statement.index(tokens[1]) + len(tokens[1]):]
+        for pin, value in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", connections):
             bits = self._bits(value)
             if len(bits) == 1:
                 instance.pins[pin] = bits[0]

@@ -1,4 +1,5 @@
-// Two scan chains of three flops, one behind a clock gate, stitched through a buffer and an inverter
+// Two scan chains of three flops, one behind a clock gate, stitched through a buffer and an inverter.
+// One flop has an escaped hierarchical name that ends in a plain word, as the flow writes them.
 module scan_pair (clk, rst_n, d, scan_en, scan_in, scan_out, q);
   input clk;
   input rst_n;
@@ -11,7 +12,7 @@ module scan_pair (clk, rst_n, d, scan_en, scan_in, scan_out, q);
 
   ICGx1_ASAP7_75t_L gate (.CLK(clk), .ENA(rst_n), .SE(scan_en), .GCLK(gclk));
   SDFHx1_ASAP7_75t_L a0 (.CLK(gclk), .D(d), .SE(scan_en), .SI(scan_in[0]), .QN(a0_q));
-  SDFHx1_ASAP7_75t_L a1 (.CLK(clk), .D(d), .SE(scan_en), .SI(a0_q), .QN(a1_q));
+  SDFHx1_ASAP7_75t_L \u_unit.g_lane[3].a1_reg  (.CLK(clk), .D(d), .SE(scan_en), .SI(a0_q), .QN(a1_q));
   BUFx2_ASAP7_75t_L a1_buffer (.A(a1_q), .Y(a1_b));
   SDFHx1_ASAP7_75t_L a2 (.CLK(gclk), .D(a1_q), .SE(scan_en), .SI(a1_b), .QN(scan_out[0]));
   SDFHx1_ASAP7_75t_SL b0 (.CLK(clk), .D(d), .SE(scan_en), .SI(scan_in[1]), .QN(b0_q));
