@@ -16,6 +16,27 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# Clock gates sized by their registers
+# The tree builder adds no buffer below a gate with a few dozen registers,
+# so the gate drives them alone. On run p2, 32 to 64 registers behind an
+# ICGx1 saw up to 219 ps of clock slew at SS.
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sinks [expr {[[[$inst findITerm GCLK] getNet] getITermCount] - 1}]
+  if {$sinks <= 8} {
+    set size 2
+  } elseif {$sinks <= 24} {
+    set size 3
+  } elseif {$sinks <= 48} {
+    set size 4
+  } else {
+    set size 5
+  }
+  $inst swapMaster [$db findMaster ICGx${size}_ASAP7_75t_L]
+}
+detailed_placement -max_displacement {60 30}
+
 # Tree
 # The trunks get no wide-spacing rule: at global route each such rule was
 # dropped again for congestion, one net per round of rerouting.
@@ -82,7 +103,12 @@ foreach entry $macro_clocks {
   $copy setPlacementStatus PLACED
   puts [format "%s clock from a copy of %s, which stood %.1f um away" [$macro getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
-repair_clock_nets
+
+# Long leaf wires
+# A gated branch whose registers lie far apart gets leaves that span over
+# 120 um (the write buffer's groups on run p2, 219 ps of clock slew at SS).
+# Leaf wires are buffered every 60 um.
+repair_clock_nets -max_wire_length 60
 
 # Constraints on the built tree
 # Port budgets now count from the registers' mean clock arrival.
