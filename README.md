@@ -4,27 +4,42 @@
 
 The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item.
 
-![Placed layout of run p1](runs/layout_p1_place.png)
+![Placed layout of run p2](runs/layout_p2_place.png)
 
-Run p1 after placement (`runs/p1_first_placement.rst`): the posterior SRAMs in mirrored pairs along the north edge, the check-state SRAMs on the east edge, the decoded-bit and histogram SRAMs in the south corners, registers in red, and the monitor keep-out at 40% of the width and a third of the height. No run has reached routing yet.
+Run p2 after placement and cloning (`runs/p2_first_full_pass.rst`): the posterior SRAMs in mirrored pairs along the north edge, the check-state SRAMs on the east edge, the decoded-bit and histogram SRAMs in the south corners, the eight lane groups in columns under the posterior row, registers in red, and the monitor keep-out at 40% of the width and a third of the height. No run has been routed yet.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Codeword interval (last beat to last beat) | at most 6,000 cycles | 6,000 | signoff bench, run `workload`, commit 3f7874d |
-| Codeword latency (last beat to first byte) | at most 6,200 cycles, identical | 5,610, spread 0 | signoff bench, run `workload`, commit 3f7874d |
-| Mapper latency (port to write buffer) | at most 9 cycles | 4 | latency monitor in the RTL, signoff bench, commit 3f7874d |
+| Codeword interval (last beat to last beat) | at most 6,000 cycles | 6,000 | signoff bench, run `workload`, commit 07f068c |
+| Codeword latency (last beat to first byte) | at most 6,200 cycles, identical | 5,610, spread 0 | signoff bench, run `workload`, commit 07f068c |
+| Mapper latency (port to write buffer) | at most 9 cycles | 4 | latency monitor in the RTL, signoff bench, commit 07f068c |
 | Sustained run at 128 lanes | 6,000 interval, fixed latency | 6,000, latency 4,536, spread 0 | `tests/run_bench_128.sh`, commit 3501b49 |
-| Clock, setup at SS with OCV | 888 ps, slack 0 or more | +0.4 ps after placement on ideal clocks; -833 ps after the first clock tree, which did not converge | run p1, `runs/p1_first_placement.rst` |
-| Hold at FF | slack 0 or more | -16.3 ps after placement, before any hold repair | run p1 |
+| Clock, setup at SS with OCV | 888 ps, slack 0 or more | +6.1 ps after placement on ideal clocks; -22.9 ps (TNS -1.4 ns, 160 endpoints) after the tree and its repair, with `scan_en` at 0 as in the functional mode | run p2, `runs/p2_first_full_pass.rst` |
+| Hold at FF | slack 0 or more | -153.7 ps after the tree, not repaired (7,911 scan inputs and 5,274 data inputs below 0) | run p2 |
+| Clock tree (own report, SS) | no limit of its own | insertion 529.7 to 686.1 ps, skew 156.4 ps, worst clock slew 70.1 ps | `scripts/report_clock_tree`, run p2 |
 | Stage balance after routing | within 20% | not measured: no routed run | |
-| Fanout after placement | at most 24 loads | 78 registers over 24, the most 54 | `scripts/check_fanout` on run p1 |
-| SLVT share | at most 25% of cells | 0.20% | `scripts/check_vt_mix` on run p1 |
+| Fanout after placement | at most 24 loads | 40,616 registers within 24, 508 clones | `scripts/check_fanout` on run p2 |
+| SLVT share | at most 25% of cells | 0.59% of 233,855 cells | `scripts/check_vt_mix` on the tree database of run p2 |
 | Static IR drop | at most 3% per rail | not measured: no final database | |
-| Floorplan | 3:2 at 50%, keep-out, pin sides, orientations, chains, layers | 400.14 x 266.76 um at 49.9%, all met (run p1 had 14 cells over the keep-out before legalization was added) | `scripts/check_floorplan` on the CI placement of commit ab6d16f |
-| Planned size (`cells` in the limits) | at most 156,000 logic cells in synthesis | 224,270 | signoff size check on run s3 |
-| Function checks of sign-off | lock, design, bench, coverage, mutants | all pass; mutants 29 of 30 and 18 of 20 in control logic, lines and branches 100% | `signoff run --only lock,design,bench,mutants,coverage`, commit 3f7874d |
+| Floorplan | 3:2 at 50%, keep-out, pin sides, orientations, chains, layers | 399.33 x 266.22 um at 50.0%, all met | `scripts/check_floorplan` on run p2 |
+| Planned size (`cells` in the limits) | at most 156,000 logic cells in synthesis | 213,490 | signoff size check, commit 07f068c |
+| Function checks of sign-off | lock, design, bench, coverage, mutants | all pass; mutants 29 of 30 and 18 of 20 in control logic (survivors in `runs/mutants_07f068c.rst`), coverage passes | `signoff run --only lock,design,bench,coverage,mutants`, commit 07f068c |
+| Reset, four-state | no control output unknown after reset | known from cycle 32 of reset on | `scripts/reset_xsim`, commit 07f068c |
+
+## Outline and RTL freeze
+
+The floorplan stage derives the outline from the synthesized netlist. At commit 07f068c (run p2) the synthesized cells take 27,975 um2 and the ten SRAMs 23,748 um2, which at 50% starting utilization, with a core margin of 2.16 um on every side and a 3:2 die, gives:
+
+| Figure | Value |
+|---|---|
+| Die width | 399.33 um |
+| Die height | 266.22 um |
+| Die area | 106,310 um2 |
+| Core area | 103,453 um2 at 50.0% |
+
+RTL freeze is not declared yet. Run p2 has not been routed, and its clock tree report points at one RTL change that may still be needed: each clock gate of the write buffer serves 32 slots whose registers sit beside different posterior SRAMs, so a gated branch spans up to 127 um (`runs/p2_first_full_pass.rst`). The figures above move with any such change.
 
 ## Tools
 
