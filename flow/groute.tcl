@@ -15,10 +15,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt -verbose
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_passes 5 -skip_gate_cloning
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 15
-set_dont_use $dont_use
+# Setup only, with scan_en at 0 as after the tree. Hold waits for a better
+# tree (see flow/cts.tcl).
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 10 -max_passes 3 -skip_gate_cloning
+unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt -verbose

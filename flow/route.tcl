@@ -3,11 +3,17 @@
 source flow/common.tcl
 load_stage groute 1
 
+# Detailed routing runs alone at the end of the flow, so it takes 14 of the
+# machine's 15 cores. The count is fixed, so the result repeats.
+set_thread_count 14
+
+# Ten iterations of repair bound the stage's time. Violations left after
+# them are listed in the DRC report and mended on the routed database.
 detailed_route \
   -bottom_routing_layer M1 \
   -top_routing_layer M7 \
   -output_drc $build/reports/route_drc.rpt \
-  -droute_end_iter 40 \
+  -droute_end_iter 10 \
   -verbose 1
 check_antennas -report_file $build/reports/antennas.rpt
 
