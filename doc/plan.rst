@@ -146,17 +146,19 @@ The reset is synchronous. ``rst_n`` goes through its port register, a root regis
 
 Clock gates are ASAP7 ICG cells behind ``ldpc_clock_gate``. Their test enable is ``scan_en``, and each gate's enable is forced on while its unit is in reset, so that no stale valid stage survives a reset. Port registers are on the ungated clock.
 
+The clock tree is built after placement and cloning. Each clock gate is sized by the registers behind it (ICGx2 to ICGx5), because the tree builder adds no buffer below a gate with a few dozen registers. The SRAM clock pins are taken off the tree while it is built and then each is driven by a copy of the nearest leaf buffer of the ungated register tree, so that a macro sits as many buffers down as the registers beside it. Clock wire delay is estimated on M5, where the trunks run. The first complete tree (run p2) spreads the register insertion delay from about 530 to 690 ps at SS, which is too deep and too wide for hold between branches. Its record lists what the next tree must change.
+
 Every flop is a muxed scan flop (SDFHx1) after the scan stage, stitched into 16 chains by placement. The SRAM wrappers hold the macros' chip enable low while ``scan_en`` is 1. The flow's SDC leaves ``scan_en`` free, so that the shift paths through the clock gates are timed and repaired. The sign-off modes hold it by case analysis, 0 in ``func`` and 1 in ``shift`` (5.0 ns).
 
 Area
 ----
 
-The area follows from the registers. The lane groups hold the compressed state of all 256 checks for the two layers in flight, old and new, which is 4 x 256 x 14 = 14,336 flops whatever the lane count. The rotators add 12 planes of two registered stages, the read and write rows of the SRAM wrappers and the write buffer about 6,000 more, and the estimator about 3,500. Synthesis at 64 lanes gives about 37,300 flops in 240,000 cells and 28,800 um2 of cell area, with 23,750 um2 of SRAMs (run s3 in ``runs/``). At 50% starting utilization the core is then about 105,000 um2 and the die about 400 x 267 um. This is more than twice the first estimate, which counted about 19,000 flops, and the planned size of 104,000 cells is exceeded (see ``signoff/pending``).
+The area follows from the registers. The lane groups hold the compressed state of all 256 checks for the two layers in flight, old and new, which is 4 x 256 x 14 = 14,336 flops whatever the lane count. The rotators add 12 planes of two registered stages, the read and write rows of the SRAM wrappers and the write buffer about 6,000 more, and the estimator about 3,500. Synthesis at 64 lanes gives 40,108 flops in 224,864 cells and 27,975 um2 of cell area, with 23,748 um2 of SRAMs (commit 07f068c, run p2 in ``runs/``). The register copies that keep every control fanout within 24 loads account for 5,099 of the flops. At 50% starting utilization the core is then about 103,500 um2 and the die 399.33 x 266.22 um. This is more than twice the first estimate, which counted about 19,000 flops, and the planned size of 104,000 cells is exceeded (see ``signoff/pending``).
 
 Floorplan
 ---------
 
-The die is a 3:2 rectangle whose core holds the synthesized cells and the SRAMs at 50% utilization, with a core margin of eight rows. The floorplan stage derives it from the netlist. Run p1 (64 lanes) gave about 400 x 267 um.
+The die is a 3:2 rectangle whose core holds the synthesized cells and the SRAMs at 50% utilization, with a core margin of eight rows. The floorplan stage derives it from the netlist. Run p2 (64 lanes) gave 399.33 x 266.22 um.
 
 The data flow sets the placement. The six posterior SRAMs run along the north edge as three mirrored pairs, MY and R0, with the pins of each pair facing a shared channel of about 30 um. Each channel carries the pair's 1,046 signals south and holds the planes' read registers, rotators and the hold buffers that the SRAM inputs need. The lane array lies directly under the posterior row, in 16 fenced lane groups from west to east, each holding its registers and the logic that feeds only that group. The band ends 8.5 um above the monitor keep-out, so the keep-out neither splits the lanes nor separates them from the posterior row. C0 and C1 are stacked on the east edge at the end of the posterior row, C1 mirrored so that both read ports meet the lane band. D sits in the south-east corner beside the ``dec_*`` pins, and H in the south-west corner with the estimator, below the ``smp_*`` and ``tgt_*`` pins.
 

@@ -60,3 +60,23 @@ A global route of the repaired database with five extra iterations, run beside t
     Total         13240267       4158023           31.40%             6 /  4 / 602
 
 Nearly all of it is horizontal, between x = 120 and 280 um and y = 160 and 260 um, where the posterior row meets the lane band. The nets there are SRAM read data, write-buffer clock leaves and rotator outputs crossing the row. This is 48 times less than run p0 at 128 lanes (28,980).
+
+The main run's global route stage took the same database with up to 50 extra rounds. Each round took about three minutes, and the stage was still in round 10 of 50 after 40 minutes.
+
+Hold repair rate
+----------------
+
+A hold repair with ``-verbose`` was run on the repaired tree database beside the main run, to measure what the stage would cost. It found 36,761 endpoints under the 15 ps margin and worked through them at about six endpoints a second: after 3,020 endpoints it had inserted 1,480 buffers (+0.7% area), hold TNS had fallen from -229.7 ns to -115.7 ns, and the worst endpoint stayed at -81.9 ps. One pass over every endpoint therefore takes about 1.5 hours on this tree.
+
+What was not run
+----------------
+
+Detailed routing, the finishing stage, GDS, the hand-off views and every layout, decks and timing check of sign-off on a final database. Detailed routing was not started, because hold is unrepaired and global routing still overflows; both are the next work. ``scripts/check_stage_balance`` and the IR analysis need the routed database.
+
+Next work
+---------
+
+- A shallower and better balanced tree. The six delay buffers at the register tree's root and the seven BUFx8 levels set the insertion delay; the 60 um leaf buffering should be replaced by clusters that the tree builder balances itself.
+- The write buffer's clock gates, whose 32 registers each sit beside different posterior SRAMs, are the candidate RTL change before freeze.
+- Hold repair on the better tree, at the tree stage and again at global route.
+- The overflow between the posterior row and the lane band.

@@ -51,7 +51,8 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 |---|---|
 | `make ci` | the test command: model tests and the project's own check tests (CI runs it through `.ci/run`) |
 | `bash tests/run_bench.sh` | the top-level bench, all runs, in Verilator |
-| `make synth`, `make place`, `make route`, `make finish` | the flow, one checkpoint database a stage under `build/flow/` |
+| `make synth`, `make floorplan`, `make place`, `make tree`, `make cts`, `make groute`, `make route`, `make finish` | the flow, one checkpoint database a stage under `build/flow/`, eight threads (detailed routing fourteen) |
+| `make report-clock-tree`, `make check-fanout`, `make check-floorplan` | the project's own reports and checks on the flow's databases |
 | `make signoff` | the whole sign-off run and the project's own checks |
 
 ## Layout of the repository
