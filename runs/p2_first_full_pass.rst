@@ -25,7 +25,7 @@ The first tree (commit c78dace) left clock slews of up to 219 ps at SS and enabl
     SRAMs: 10, -127.8 to +64.5 ps from the register mean
     worst clock slew: 219.4 ps at u_write_buffer.buffer_data[1248]_reg/CLK
 
-The slews came from two causes. Gated branches of a few dozen registers hung on an ICGx1, and the write buffer's groups, whose 32 registers sit near different posterior SRAMs, got leaf nets of 8 to 13 registers spanning 114 to 127 um. Two trees were built beside the main run from the cloning database. Sizing each gate by its register count (ICGx2 to ICGx5) changed the spread little (mean 572.9 ps, skew 142.2 ps); larger sink clusters (30 registers, 60 um) gave 565.7 ps and 142.1 ps. Buffering clock wires every 60 um after the tree cut the worst slew to 70.1 ps but raised the spread to 529.7 to 686.1 ps (skew 156.4 ps), because the buffers go in after the branches were balanced. The run went on with sizing and the 60 um buffering. A fourth tree, with the clock gates clustered for the top tree in groups of 8 within 40 um instead of the tree builder's 4 within 168 um, was worse (mean 601.2 ps, skew 170.1 ps), so the gates' own tree is not what sets the depth.
+The slews came from two causes. Gated branches of a few dozen registers hung on an ICGx1, and the write buffer's groups, whose 32 registers sit near different posterior SRAMs, got leaf nets of 8 to 13 registers spanning 114 to 127 um. Two trees were built beside the main run from the cloning database. Sizing each gate by its register count (ICGx2 to ICGx5) changed the spread little (mean 572.9 ps, skew 142.2 ps); larger sink clusters (30 registers, 60 um) gave 565.7 ps and 142.1 ps. Buffering clock wires every 60 um after the tree cut the worst slew to 70.1 ps but raised the spread to 529.7 to 686.1 ps (skew 156.4 ps), because the buffers go in after the branches were balanced. The run went on with sizing and the 60 um buffering. A fourth tree, with the clock gates clustered for the top tree in groups of 8 within 40 um instead of the tree builder's 4 within 168 um, was worse (mean 601.2 ps, skew 170.1 ps), so the gates' own tree is not what sets the depth. A fifth, with the tree builder's buffer distance at 60 um and no buffering after it, was shallower (465.7 to 622.3 ps, mean 532.8 ps, skew 156.6 ps) but left 231.9 ps of clock slew. All five trees were built from the same cloning database and reported at SS by ``scripts/report_clock_tree``.
 
 The tree is deep. The register tree has seven levels of BUFx8 under six delay buffers that the tree builder put at its root to match the gated branches, and with 5% OCV on both clock paths a path between two branches loses about a tenth of the insertion delay to derating. At FF the ungated registers are clocked at about 322 ps and the registers behind ``u_p3``'s gate at about 444 ps, so scan inputs between such neighbours miss hold by up to 155 ps.
 
