@@ -68,6 +68,11 @@ Hold repair rate
 
 A hold repair with ``-verbose`` was run on the repaired tree database beside the main run, to measure what the stage would cost. It found 36,761 endpoints under the 15 ps margin and worked through them at about six endpoints a second: after 3,020 endpoints it had inserted 1,480 buffers (+0.7% area), hold TNS had fallen from -229.7 ns to -115.7 ns, and the worst endpoint stayed at -81.9 ps. One pass over every endpoint therefore takes about 1.5 hours on this tree.
 
+Scan shift
+----------
+
+``scripts/scan_shift_sim`` first stopped chain 0 after 553 flops: its netlist reader took an escaped instance name that ends in a plain word (``u_lane.first_min_s3_reg``) for a pin, which commit b601553 fixed. With the fix it traced all 16 chains from ``scan_in`` to ``scan_out`` through every scan flop of the tree database, but the Icarus simulation of 2,571 shift cycles over about 250,000 cells was stopped at its 50-minute limit after 2,387 cycles, so no shifted bit was compared. A faster simulator for this check is open.
+
 What was not run
 ----------------
 
