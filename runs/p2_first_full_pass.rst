@@ -66,7 +66,7 @@ The main run's global route stage took the same database with up to 50 extra rou
 Hold repair rate
 ----------------
 
-A hold repair with ``-verbose`` was run on the repaired tree database beside the main run, to measure what the stage would cost. It found 36,761 endpoints under the 15 ps margin and worked through them at about six endpoints a second: after 3,020 endpoints it had inserted 1,480 buffers (+0.7% area), hold TNS had fallen from -229.7 ns to -115.7 ns, and the worst endpoint stayed at -81.9 ps. One pass over every endpoint therefore takes about 1.5 hours on this tree.
+A hold repair with ``-verbose`` was run on the repaired tree database beside the main run, to measure what the stage would cost. It found 36,761 endpoints under the 15 ps margin and worked through them at about eleven endpoints a second. Its first pass over every endpoint took about 56 minutes, grew the cell area by 5.2%, took hold TNS from -229.7 ns to -12.2 ns, and left the worst endpoint, a scan input of ``u_decoder.g_rotator[3].u_pass1.coarse[1130]_reg``, at -81.9 ps. It was stopped in its second pass, and its database was not kept.
 
 Scan shift
 ----------
