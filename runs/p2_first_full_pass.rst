@@ -34,7 +34,7 @@ Repair after the tree
 
 Before repair the tree left -451.7 ps of setup (TNS -432.7 ns) and -128.5 ps of hold (TNS -222.6 ns) with ``scan_en`` free. The worst setup paths ran into the enables of copied clock gates, and most of the 10,075 failing endpoints were paths of ``scan_en``, whose tree to 40,000 scan flops cannot meet 888 ps. Sign-off holds ``scan_en`` at 0 in the functional mode and times it at 5 ns in the shift mode, so setup repair now runs with ``scan_en`` at 0: after electrical repair, 697 endpoints failed, and repair on the worst tenth left the figures below.
 
-Hold repair faced 36,497 failing endpoints, most of them scan inputs, with ``scan_en`` free and at 0 alike (the scan flops' hold check on SI does not depend on SE). It ran over 30 minutes without an end in two attempts and was stopped. This run goes to routing without hold repair, so hold is the largest open item, and its fix is a better tree rather than tens of thousands of delay cells.
+Hold repair faced 36,497 failing endpoints, most of them scan inputs, with ``scan_en`` free and at 0 alike (the scan flops' hold check on SI does not depend on SE). It ran over 30 minutes without an end in two attempts and was stopped. The run went on to global routing without hold repair, so hold is the largest open item, and its fix is a better tree rather than tens of thousands of delay cells.
 
 ======================================= ===================== ======================================
 Point (SS setup, FF hold)               Before repair         After repair
@@ -61,7 +61,7 @@ A global route of the repaired database with five extra iterations, run beside t
 
 Nearly all of it is horizontal, between x = 120 and 280 um and y = 160 and 260 um, where the posterior row meets the lane band. The nets there are SRAM read data, write-buffer clock leaves and rotator outputs crossing the row. This is 48 times less than run p0 at 128 lanes (28,980).
 
-The main run's global route stage took the same database with up to 50 extra rounds. Each round took about three minutes, and the stage was still in round 10 of 50 after 40 minutes.
+The main run's global route stage took the same database with up to 50 extra rounds. Each round took about four minutes, and the stage was stopped in round 24 of 50 after 98 minutes, so its own overflow figure was never printed.
 
 Hold repair rate
 ----------------
