@@ -8,7 +8,7 @@ load_stage groute 1
 set_thread_count 14
 
 # Ten iterations of repair bound the stage's time. Violations left after
-# them are listed in the DRC report and mended on the routed database.
+# them are listed in the DRC report.
 detailed_route \
   -bottom_routing_layer M1 \
   -top_routing_layer M7 \
