@@ -61,6 +61,9 @@ def test_scan_shift_sim(tmp_path):
     code, output = run(SCRIPTS / "scan_shift_sim", CASES / "scan_chains_broken.v", "--chains", "2", "--models",
                        "--build", tmp_path / "broken")
     assert code != 0 and "chain  0:     3 flops, inverting, 26 wrong bits" in output
+    code, output = run(SCRIPTS / "scan_shift_sim", CASES / "scan_chains_floating.v", "--chains", "2", "--models",
+                       "--build", tmp_path / "floating")
+    assert code != 0 and "26 wrong bits, first after edge 3, differing with the value of unknowns" in output
     code, output = run(SCRIPTS / "scan_shift_sim", CASES / "scan_chains_good.v", "--chains", "2", "--models",
                        "--build", tmp_path / "good")
     assert code == 0 and "PASS: 2 chains, 6 scan flops" in output
