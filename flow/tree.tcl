@@ -16,6 +16,60 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# Clock gates split by location
+# A gate whose registers lie far apart gets a copy for each group of them
+# that fits in a 40 um square, on the same enable, placed at the group's
+# centre. The tree builder then balances every copy as one sink, instead of
+# stringing long leaves below one gate (on run p2 the rotator gates' 64
+# registers spread over 126 ps, after leaf buffering).
+proc split_groups {sinks limit} {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $limit || [llength $sinks] < 2} { return [list $sinks] }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_groups [lrange $sorted $half end] $limit]]
+}
+
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set split_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set groups [split_groups $sinks [expr {40 * $dbu}]]
+  set copy 0
+  foreach group [lrange $groups 1 end] {
+    incr copy
+    set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split_$copy]
+    foreach pin {CLK ENA SE} { [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+    set net [odb::dbNet_create $block [$output getName]_split_$copy]
+    $net setSigType CLOCK
+    [$gate findITerm GCLK] connect $net
+    set x 0
+    set y 0
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $net
+      incr x [lindex $sink 1]
+      incr y [lindex $sink 2]
+    }
+    $gate setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $gate setPlacementStatus PLACED
+    incr split_count
+  }
+}
+puts "Clock gate copies: $split_count"
+
 # Clock gates sized by their registers
 # The tree builder adds no buffer below a gate with a few dozen registers,
 # so the gate drives them alone. On run p2, 32 to 64 registers behind an
@@ -104,10 +158,10 @@ foreach entry $macro_clocks {
   puts [format "%s clock from a copy of %s, which stood %.1f um away" [$macro getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
-# Long leaf wires
-# A gated branch whose registers lie far apart gets leaves that span over
-# 120 um (the write buffer's groups on run p2, 219 ps of clock slew at SS).
-# Leaf wires are buffered every 60 um.
+# Long clock wires
+# Clock wires that the tree builder leaves longer than 60 um are buffered.
+# Before the clock gates were split, the write buffer's leaves spanned up to
+# 127 um and saw 219 ps of clock slew at SS.
 repair_clock_nets -max_wire_length 60
 
 # Constraints on the built tree
