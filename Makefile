@@ -76,7 +76,7 @@ $(FLOW)/tree.sha: $(FLOW)/clone.odb FORCE
 	$(call stamp,$(STAGE_INPUTS) flow/tree.tcl $(FLOW)/clone.sha)
 
 $(FLOW)/cts.sha: $(FLOW)/tree.odb FORCE
-	$(call stamp,$(STAGE_INPUTS) flow/cts.tcl $(FLOW)/tree.sha)
+	$(call stamp,$(STAGE_INPUTS) flow/cts.tcl flow/scan_order.tcl $(FLOW)/tree.sha)
 
 $(FLOW)/groute.sha: $(FLOW)/cts.odb FORCE
 	$(call stamp,$(STAGE_INPUTS) flow/groute.tcl $(FLOW)/cts.sha)
