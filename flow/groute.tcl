@@ -4,8 +4,12 @@ source flow/common.tcl
 load_stage cts 1
 
 # Global route
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 50 -verbose
+# On run p2 the overflow was horizontal, on M4 and M6 over the posterior
+# row, at most two tracks an edge, while M5 and M7 stayed under a third
+# full. M4 to M7 keep 15% of their tracks in reserve instead of 25%.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 30 -verbose
 estimate_parasitics -global_routing
 report_stage route_global_before_repair
 
@@ -15,11 +19,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt -verbose
 estimate_parasitics -global_routing
-# Setup only, with scan_en at 0 as after the tree. Hold waits for a better
-# tree (see flow/cts.tcl).
+
+# Setup with scan_en at 0 and hold with it free, as after the tree
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 10 -max_passes 3 -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -skip_gate_cloning
+set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt -verbose
@@ -27,4 +35,3 @@ global_connect
 estimate_parasitics -global_routing
 report_stage groute
 save_stage groute
-

@@ -1,4 +1,4 @@
-# Detailed route on M1 to M7
+# Detailed route, wires on M2 to M7 as in global routing
 
 source flow/common.tcl
 load_stage groute 1
@@ -10,7 +10,7 @@ set_thread_count 14
 # Ten iterations of repair bound the stage's time. Violations left after
 # them are listed in the DRC report.
 detailed_route \
-  -bottom_routing_layer M1 \
+  -bottom_routing_layer M2 \
   -top_routing_layer M7 \
   -output_drc $build/reports/route_drc.rpt \
   -droute_end_iter 10 \
