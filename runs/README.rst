@@ -20,3 +20,5 @@ Run p2 reached global route (its stage-reached column) and was not detail-routed
 The CI flow (synthesis, floorplan, power grid, scan stage with global placement and legalization) was run on commit ab6d16f in a clean clone. It first failed on lane fences sized for 16 groups (8 exist at 64 lanes), then on cells over the keep-out, an SDC path lost inside ``tee``, macros snapped past the core top and unconnected supplies of repair buffers, each fixed in turn (commits f79ecb7 to ab6d16f). Its early sign-off passed (lock, taps, sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3) on the run before the last two fixes.
 
 The whole ``.ci/run`` was run in a clean clone of commit dcc403c, with an empty home folder, while run p2's stages used the rest of the machine. Every step passed (tests 114 s, sign-off of the sources 918 s beside synthesis 1,032 s, the flow through global placement with its placement check and early sign-off 2,729 s, floorplan check 13 s, placed own-check test 11 s), in about 69 minutes in all. Commits after dcc403c change only records, documents and the global and detailed route stages, which CI does not run.
+
+RTL freeze is declared at commit 07f068c, the netlist of runs p2 and p3. The candidate change that run p2 raised (the write buffer's clock gates) was met in the tree stage instead, by splitting gates by location (``p3_split_gates.rst``). The outline at 50% starting utilization is 399.33 x 266.22 um, a die area of 106,310 um2.

@@ -40,7 +40,7 @@ The floorplan stage derives the outline from the synthesized netlist. At commit 
 | Die area | 106,310 um2 |
 | Core area | 103,453 um2 at 50.0% |
 
-RTL freeze is not declared yet. Run p2 has not been routed, and its clock tree report points at one RTL change that may still be needed: each clock gate of the write buffer serves 32 slots whose registers sit beside different posterior SRAMs, so a gated branch spans up to 127 um (`runs/p2_first_full_pass.rst`). The figures above move with any such change.
+RTL freeze is declared at commit 07f068c. The one RTL change that run p2's tree report had raised, regrouping the write buffer's clock gates so that each gate's 32 slots sit beside one SRAM, is not needed. The tree stage now splits such a gate into copies by location, and on run p3's tree the write buffer's 265 gated branches lie within -27.0 to +35.2 ps of the register mean at SS, with at most 1.9 ps of skew and 15.9 ps of clock slew inside each (`runs/p3_split_gates.rst`). From here on an RTL change needs a reason from a report, a review or a failing test, and the outline above is the one to add to the limits as the goal on die area.
 
 ## Tools
 
