@@ -14,9 +14,11 @@ estimate_parasitics -global_routing
 report_stage route_global_before_repair
 
 # Repair on global-route parasitics
+# Buffers on long wires can land over the middle of an SRAM pair, 33 um from
+# the nearest row, past the legalizer's default reach of 27 um.
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {60 30}
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt -verbose
 estimate_parasitics -global_routing
 
@@ -29,7 +31,7 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -skip_gate_cloning
 set_dont_use $delay_cells
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {60 30}
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt -verbose
 global_connect
 estimate_parasitics -global_routing

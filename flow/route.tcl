@@ -7,11 +7,10 @@ load_stage groute 1
 # machine's 15 cores. The count is fixed, so the result repeats.
 set_thread_count 14
 
-# Ten iterations of repair bound the stage's time. Violations left after
-# them are listed in the DRC report.
+# The layers are those of global routing (set_routing_layers in
+# flow/common.tcl). Ten iterations of repair bound the stage's time.
+# Violations left after them are listed in the DRC report.
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $build/reports/route_drc.rpt \
   -droute_end_iter 10 \
   -verbose 1
