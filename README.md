@@ -16,10 +16,10 @@ Run p2 after placement and cloning (`runs/p2_first_full_pass.rst`): the posterio
 | Codeword latency (last beat to first byte) | at most 6,200 cycles, identical | 5,610, spread 0 | signoff bench, run `workload`, commit 07f068c |
 | Mapper latency (port to write buffer) | at most 9 cycles | 4 | latency monitor in the RTL, signoff bench, commit 07f068c |
 | Sustained run at 128 lanes | 6,000 interval, fixed latency | 6,000, latency 4,536, spread 0 | `tests/run_bench_128.sh`, commit 3501b49 |
-| Clock, setup at SS with OCV | 888 ps, slack 0 or more | +6.1 ps after placement on ideal clocks; -22.9 ps (TNS -1.4 ns, 160 endpoints) after the tree and its repair, with `scan_en` at 0 as in the functional mode | run p2, `runs/p2_first_full_pass.rst` |
-| Hold at FF | slack 0 or more | -153.7 ps after the tree, not repaired in the run; a trial repair beside it left -81.9 ps (TNS -12.2 ns) after one pass of 56 minutes and 5.2% more area | run p2 |
-| Scan shift through every chain | every chain shifts | 16 chains traced through all 40,616 scan flops; the simulation was stopped at 50 minutes before its compare | `scripts/scan_shift_sim` on the tree database of run p2 |
-| Clock tree (own report, SS) | no limit of its own | insertion 529.7 to 686.1 ps, skew 156.4 ps, worst clock slew 70.1 ps | `scripts/report_clock_tree`, run p2 |
+| Clock, setup at SS with OCV | 888 ps, slack 0 or more | -35.6 ps (349 endpoints) after the tree and its repair, with `scan_en` at 0 as in the functional mode (repair's last line) | run p3, `runs/p3_split_gates.rst` |
+| Hold at FF | slack 0 or more | +1.1 ps after the tree and its repair (2,739 hold buffers, +0.5% area) | run p3 |
+| Scan shift through every chain | every chain shifts | 16 chains, 40,616 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the repaired tree database of run p3 |
+| Clock tree (own report, SS) | no limit of its own | insertion 489.5 to 584.5 ps, skew 95.0 ps, worst clock slew 52.2 ps | `scripts/report_clock_tree`, run p3 |
 | Stage balance after routing | within 20% | not measured: no routed run | |
 | Fanout after placement | at most 24 loads | 40,616 registers within 24, 508 clones | `scripts/check_fanout` on run p2 |
 | SLVT share | at most 25% of cells | 0.59% of 233,855 cells | `scripts/check_vt_mix` on the tree database of run p2 |
