@@ -105,9 +105,12 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # SRAM clock pins onto the register tree
-# Each pin gets a copy of the leaf buffer nearest to it, driven from that
-# buffer's own input, so that the macro sits as many buffers down the tree
-# as the registers beside it. Long wires to the copies are buffered again.
+# Each pin gets a copy of the nearest leaf buffer that drives registers,
+# driven from that buffer's own input, so that the macro sits as many
+# buffers down the tree as the registers beside it. A leaf that drives
+# clock gates is one gate and its branch short of the registers: on run p3
+# the macros hung on such leaves were clocked up to 75 ps before the
+# register mean at SS. Long wires to the copies are buffered again.
 proc leaf_buffers {net} {
   set leaves {}
   foreach iterm [$net getITerms] {
@@ -122,7 +125,7 @@ proc leaf_buffers {net} {
     } else {
       foreach load [$output getITerms] {
         set sink [[$load getInst] getMaster]
-        if {[$load isInputSignal] && ![$sink isBlock] && ![regexp {^(BUF|INV|CKINV)} [$sink getName]]} {
+        if {[$load isInputSignal] && [regexp {^(DFF|SDF)} [$sink getName]]} {
           lappend leaves $inst
           break
         }
