@@ -69,9 +69,18 @@ Setup reads worse on global-route parasitics than on placement estimates (-35.6 
 Detailed route
 --------------
 
-The detailed route stage took fourteen threads and up to ten iterations. Its first attempt stopped at once: this OpenROAD refuses ``-bottom_routing_layer`` (DRT-0509), so the stage now takes the layers that ``set_routing_layers`` gives the global router (signals M2 to M7, clocks M4 to M7). The second attempt was running when this record was written; its first iteration reached 60% after 21 minutes with 34,116 violations and about 20 GB of memory.
+The detailed route stage took fourteen threads and up to ten iterations. Its first attempt stopped at once: this OpenROAD refuses ``-bottom_routing_layer`` (DRT-0509), so the stage now takes the layers that ``set_routing_layers`` gives the global router (signals M2 to M7, clocks M4 to M7). The second attempt ran for 57 minutes and was stopped in its second iteration. Its first iteration took 38 minutes (8 hours of CPU, 25.1 GB at the peak) and left 87,256 violations, most of them on M2::
 
-On placement estimates the repaired global-route database misses setup by 19.4 ps on 53 endpoints (TNS -0.2 ns) with ``scan_en`` at 0. The worst path ends at the write data of the posterior SRAM u_p4, whose clock arrives 125 ps before that of the write buffer register that starts it (455.1 against 579.9 ps at SS). The SRAM clock pins lie up to 74.7 ps ahead of the register mean, so hanging them later on the tree is the next change to the tree stage.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0      0   3656      0   1305      0    433      0     38
+    Metal Spacing      381      0   2245      0   4875      0    895      0     57
+    Recheck             34      0  16186      0   9160      0   2118      0    677
+    Short                0      2   8496    435   2229     52   1286     64    442
+    eolKeepOut           0      0  23406      0   4397      0   2271      0    240
+
+The second iteration had brought them to 48,595 at 60% after 19 minutes. At that pace the ten iterations would not have ended within the working day, and the tree stage had meanwhile changed (below), so the database would have been built again before sign-off in any case. The M2 share points at the global route's reserve on the pin layer, which is 25% there, as on M3. A global route with 50% on M2 and 35% on M3 was started from this run's repaired database to judge that change.
+
+On placement estimates the repaired global-route database misses setup by 19.4 ps on 53 endpoints (TNS -0.2 ns) with ``scan_en`` at 0. The worst path ends at the write data of the posterior SRAM u_p4, whose clock arrives 125 ps before that of the write buffer register that starts it (455.1 against 579.9 ps at SS). The tree stage had hung five of the ten SRAM clock pins on leaves of the clock gates' tree, one gate and its branch short of the registers, because its search for leaves took any buffer that drives something other than a buffer. Commit a2068ae restricts it to leaves that drive registers. Built from the same cloning database, the fixed stage puts every SRAM 2.0 to 56.6 ps after the register mean at SS, where run p3 had them 74.7 ps before to 24.0 ps after.
 
 What was not run
 ----------------
