@@ -78,7 +78,7 @@ The detailed route stage took fourteen threads and up to ten iterations. Its fir
     Short                0      2   8496    435   2229     52   1286     64    442
     eolKeepOut           0      0  23406      0   4397      0   2271      0    240
 
-The second iteration had brought them to 48,595 at 60% after 19 minutes. At that pace the ten iterations would not have ended within the working day, and the tree stage had meanwhile changed (below), so the database would have been built again before sign-off in any case. The M2 share points at the global route's reserve on the pin layer, which is 25% there, as on M3. A global route with 50% on M2 and 35% on M3 was started from this run's repaired database to judge that change.
+The second iteration had brought them to 48,595 at 60% after 19 minutes. At that pace the ten iterations would not have ended within the working day, and the tree stage had meanwhile changed (below), so the database would have been built again before sign-off in any case. The M2 share points at the global route's reserve on the pin layer, which is 25% there, as on M3. A global route with 50% on M2 and 35% on M3 (15% above) was run from this run's repaired tree database to judge that change. After five extra rounds it left 163 overflows (123 on M6, 26 on M4, 12 on M2) between x = 180 and 240 um and y = 140 and 240 um, where the same route with the stage's reserves had left 89 after five rounds. M2 demand fell from 867,986 to 650,084 tracks and moved to M4 and M6. Whether the overflow clears in more rounds, and whether detailed routing then runs faster, is open.
 
 On placement estimates the repaired global-route database misses setup by 19.4 ps on 53 endpoints (TNS -0.2 ns) with ``scan_en`` at 0. The worst path ends at the write data of the posterior SRAM u_p4, whose clock arrives 125 ps before that of the write buffer register that starts it (455.1 against 579.9 ps at SS). The tree stage had hung five of the ten SRAM clock pins on leaves of the clock gates' tree, one gate and its branch short of the registers, because its search for leaves took any buffer that drives something other than a buffer. Commit a2068ae restricts it to leaves that drive registers. Built from the same cloning database, the fixed stage puts every SRAM 2.0 to 56.6 ps after the register mean at SS, where run p3 had them 74.7 ps before to 24.0 ps after.
 
