@@ -82,6 +82,11 @@ The second iteration had brought them to 48,595 at 60% after 19 minutes. At that
 
 On placement estimates the repaired global-route database misses setup by 19.4 ps on 53 endpoints (TNS -0.2 ns) with ``scan_en`` at 0. The worst path ends at the write data of the posterior SRAM u_p4, whose clock arrives 125 ps before that of the write buffer register that starts it (455.1 against 579.9 ps at SS). The tree stage had hung five of the ten SRAM clock pins on leaves of the clock gates' tree, one gate and its branch short of the registers, because its search for leaves took any buffer that drives something other than a buffer. Commit a2068ae restricts it to leaves that drive registers. Built from the same cloning database, the fixed stage puts every SRAM 2.0 to 56.6 ps after the register mean at SS, where run p3 had them 74.7 ps before to 24.0 ps after.
 
+Run p4
+------
+
+Run p4 builds the tree again with that fix (commit a2068ae) and repeats the repair stage. Before repair 1,011 endpoints missed setup with ``scan_en`` at 0 (1,794 on run p3), and the setup repair left -3.5 ps on 2 endpoints (run p3: -35.6 ps on 349). Its hold repair faced 3,927 endpoints and was still running at the time of this record, so global routing onward has not been run on it.
+
 What was not run
 ----------------
 

@@ -16,8 +16,8 @@ Run p2 after placement and cloning (`runs/p2_first_full_pass.rst`): the posterio
 | Codeword latency (last beat to first byte) | at most 6,200 cycles, identical | 5,610, spread 0 | signoff bench, run `workload`, commit 07f068c |
 | Mapper latency (port to write buffer) | at most 9 cycles | 4 | latency monitor in the RTL, signoff bench, commit 07f068c |
 | Sustained run at 128 lanes | 6,000 interval, fixed latency | 6,000, latency 4,536, spread 0 | `tests/run_bench_128.sh`, commit 3501b49 |
-| Clock, setup at SS with OCV | 888 ps, slack 0 or more | -35.6 ps (349 endpoints) after the tree and its repair, with `scan_en` at 0 as in the functional mode (repair's last line) | run p3, `runs/p3_split_gates.rst` |
-| Hold at FF | slack 0 or more | +1.1 ps after the tree and its repair (2,739 hold buffers, +0.5% area) | run p3 |
+| Clock, setup at SS with OCV | 888 ps, slack 0 or more | -3.5 ps (2 endpoints) after the tree and its setup repair, with `scan_en` at 0 as in the functional mode (repair's last line, run p4); run p3 read -179.1 ps (489 endpoints) on global-route parasitics after the repair there | runs p4 and p3, `runs/p3_split_gates.rst` |
+| Hold at FF | slack 0 or more | +0.8 ps after global route and its repair (3,383 hold buffers in all) | run p3 |
 | Scan shift through every chain | every chain shifts | 16 chains, 40,616 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the repaired tree database of run p3 |
 | Clock tree (own report, SS) | no limit of its own | insertion 489.5 to 584.5 ps, skew 95.0 ps, worst clock slew 52.2 ps | `scripts/report_clock_tree`, run p3 |
 | Stage balance after routing | within 20% | not measured: no routed run | |
