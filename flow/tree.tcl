@@ -110,7 +110,14 @@ clock_tree_synthesis \
 # buffers down the tree as the registers beside it. A leaf that drives
 # clock gates is one gate and its branch short of the registers: on run p3
 # the macros hung on such leaves were clocked up to 75 ps before the
-# register mean at SS. Long wires to the copies are buffered again.
+# register mean at SS. Long wires to the copies are buffered again, and
+# those buffers clocked the SRAMs 2.0 to 56.6 ps after the register mean
+# (run p4), which left hold misses of up to 25.8 ps at the posterior SRAMs'
+# write data after repair. The copy is therefore driven from one level
+# higher, the input of the leaf's own driver where that is a buffer, and
+# the wire buffers take that level's place. A copy placed beside its leaf
+# instead left the arrivals as they were and raised the SRAM clock slew
+# from 27 to 84 ps at SS.
 proc leaf_buffers {net} {
   set leaves {}
   foreach iterm [$net getITerms] {
@@ -150,15 +157,22 @@ foreach entry $macro_clocks {
     }
   }
   set name [string map {. _ / _} [$macro getName]]
+  set source [[$best findITerm A] getNet]
+  set driver [$source getFirstOutput]
+  set level leaf
+  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set source [[[$driver getInst] findITerm A] getNet]
+    set level parent
+  }
   set copy [odb::dbInst_create $block [$best getMaster] clkbuf_$name]
-  [$copy findITerm A] connect [[$best findITerm A] getNet]
+  [$copy findITerm A] connect $source
   set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
   [$copy findITerm Y] connect $net
   $pin connect $net
   $copy setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $copy setPlacementStatus PLACED
-  puts [format "%s clock from a copy of %s, which stood %.1f um away" [$macro getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  puts [format "%s clock from a copy of %s, which stood %.1f um away, driven from the input of the %s" [$macro getName] [$best getName] [expr {$best_distance / 1000.0}] $level]
 }
 
 # Long clock wires
