@@ -14,7 +14,7 @@ OPENROAD := openroad -no_init -exit
 KLAYOUT := klayout -zz
 CORNERS := slow typical fast
 
-.PHONY: all synth floorplan place tree cts groute route finish handoff signoff ci-place picture FORCE
+.PHONY: all synth floorplan place tree cts groute route eco finish handoff signoff ci-place picture FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -84,8 +84,10 @@ $(FLOW)/groute.sha: $(FLOW)/cts.odb FORCE
 $(FLOW)/route.sha: $(FLOW)/groute.odb FORCE
 	$(call stamp,$(STAGE_INPUTS) flow/route.tcl $(FLOW)/groute.sha)
 
-$(FLOW)/finish.sha: $(FLOW)/route.odb FORCE
-	$(call stamp,$(STAGE_INPUTS) flow/finish.tcl $(FLOW)/route.sha)
+$(FLOW)/eco.sha: $(FLOW)/route.odb FORCE
+	$(call stamp,$(STAGE_INPUTS) flow/eco.tcl $(FLOW)/route.sha)
+$(FLOW)/finish.sha: $(FLOW)/eco.odb FORCE
+	$(call stamp,$(STAGE_INPUTS) flow/finish.tcl $(FLOW)/eco.sha)
 
 $(FLOW)/%.odb: $(FLOW)/%.sha
 	$(call openroad,flow/$*.tcl,,$*)
@@ -96,6 +98,7 @@ tree: $(FLOW)/tree.odb
 cts: $(FLOW)/cts.odb
 groute: $(FLOW)/groute.odb
 route: $(FLOW)/route.odb
+eco: $(FLOW)/eco.odb
 
 # Final database, GDS and timing views
 $(FLOW)/final.odb: $(FLOW)/finish.sha

@@ -1,7 +1,7 @@
 # Finish: fill, final database and the hand-off views
 
 source flow/common.tcl
-load_stage route 1
+load_stage eco 1
 
 # Fill
 # Every row is filled and the taps stay, with fillers of both flavours, since
