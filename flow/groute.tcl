@@ -7,7 +7,14 @@ load_stage cts 1
 # On run p2 the overflow was horizontal, on M4 and M6 over the posterior
 # row, at most two tracks an edge, while M5 and M7 stayed under a third
 # full. M4 to M7 keep 15% of their tracks in reserve instead of 25%.
-set_global_routing_layer_adjustment M2-M3 0.25
+# On run p3, with 25% on M2 and M3, the first pass of detailed routing left
+# 87,256 violations, about 60% of them on M2; its global route had put a
+# demand of 928,262 on M2 and 1,175,563 on M3. M2 and M3 now keep 40% and
+# 30%: a global route so on run p4's repair database put 803,730 on M2 and
+# 1,123,933 on M3, and still ended with no overflow (wire length 1.1%
+# longer).
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
 global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 30 -verbose
 estimate_parasitics -global_routing
