@@ -85,7 +85,7 @@ $(FLOW)/route.sha: $(FLOW)/groute.odb FORCE
 	$(call stamp,$(STAGE_INPUTS) flow/route.tcl $(FLOW)/groute.sha)
 
 $(FLOW)/eco.sha: $(FLOW)/route.odb FORCE
-	$(call stamp,$(STAGE_INPUTS) flow/eco.tcl $(FLOW)/route.sha)
+	$(call stamp,$(STAGE_INPUTS) flow/eco.tcl flow/hold_patch.tcl $(FLOW)/route.sha)
 $(FLOW)/finish.sha: $(FLOW)/eco.odb FORCE
 	$(call stamp,$(STAGE_INPUTS) flow/finish.tcl $(FLOW)/eco.sha)
 

@@ -31,18 +31,22 @@ proc changed {inst} {
         [dict get $routed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]}
 }
 
-# Repair as after the tree, with scan_en at 0 for setup and free for hold.
-# Pin swaps and buffer removal are left out: a swap changes no cell and a
-# removal leaves no cell behind, so neither would be found below and their
-# nets would keep wires that no longer fit.
+# Setup with scan_en at 0, as after the tree. Pin swaps and buffer removal
+# are left out: a swap changes no cell and a removal leaves no cell behind,
+# so neither would be found below and their nets would keep wires that no
+# longer fit. Sizing may turn the delay cells of earlier hold repairs on
+# long paths into buffers.
 global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 10 -max_passes 3 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
-set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
-set_dont_use $delay_cells
+
+# Hold with scan_en free, by the hold patch (flow/hold_patch.tcl), which
+# checks setup at SS after each step, in up to four rounds
+source flow/hold_patch.tcl
+foreach round {1 2 3 4} {
+  if {[patch_hold 5.0 eco_hold_$round] == 0} break
+}
 
 # Only new and resized cells are legalized; every other placed cell is
 # locked in place meanwhile.

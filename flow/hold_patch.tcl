@@ -1,0 +1,70 @@
+# Hold patch: one delay cell on the worst hold path of each end that misses
+# hold, checked against setup at SS after each step
+#
+# repair_timing -hold with the kit's delay cells freed puts them on
+# branches that the long write-data paths into the SRAMs share: on run p5's
+# repair database an HB4xp67 of that repair adds 177.6 ps at SS on a path
+# from the write buffer to u_p4's write data, which then misses setup by
+# 139.7 ps with scan_en at 0. This patch takes, on each failing end's worst
+# hold path, the first connection after the startpoint whose load has at
+# least 60 ps of setup slack, puts an HB1xp67 in front of that load, and
+# grows it through HB2 to HB4 while the end still misses hold and the cell's
+# output keeps 20 ps of setup slack; a step that breaks that is undone.
+# Ends whose paths offer no such connection are left and reported.
+
+proc patch_hold {margin prefix} {
+  set cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$margin - 0.001}]] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  set patched 0
+  set left {}
+  foreach end_name $ends {
+    set end [get_pins $end_name]
+    if {[get_property $end slack_min] >= $margin} continue
+    # Paths found before an edit are stale after it, so each end's path is
+    # found again here.
+    set path [lindex [find_timing_paths -to $end -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
+    set points [get_property $path points]
+    for {set i 1} {$i < [llength $points] - 1} {incr i} {
+      set driver [get_property [lindex $points $i] pin]
+      set load [get_property [lindex $points [expr {$i + 1}]] pin]
+      if {[get_property $driver direction] ne "output"} continue
+      if {[get_property $load slack_max] < 60.0} continue
+      set iterm [sta::sta_to_db_pin $load]
+      lassign [$iterm getAvgXY] found x y
+      set name ${prefix}_[incr patched]
+      insert_buffer -buffer_cell [lindex [get_lib_cells [lindex $cells 0]] 0] \
+        -load_pins [list [get_full_name $load]] -buffer_name $name -net_name ${name}_net \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      # insert_buffer may number the name, so the cell is found as the
+      # load's new driver.
+      set inst [get_cells [[[[$iterm getNet] getFirstOutput] getInst] getName]]
+      set output [get_pins -of_objects $inst -filter "direction == output"]
+      set previous ""
+      foreach cell $cells {
+        if {$previous ne ""} {
+          replace_cell $inst [lindex [get_lib_cells $cell] 0]
+        }
+        if {[get_property $output slack_max] < 20.0} {
+          if {$previous ne ""} {
+            replace_cell $inst [lindex [get_lib_cells $previous] 0]
+          }
+          break
+        }
+        if {[get_property $end slack_min] >= $margin} break
+        set previous $cell
+      }
+      break
+    }
+    if {[get_property $end slack_min] < $margin} {
+      lappend left $end_name
+    }
+  }
+  puts [format "Hold patch: %d ends under %.1f ps, %d delay cells, %d ends left" [llength $ends] $margin $patched [llength $left]]
+  foreach end_name [lrange $left 0 19] {
+    puts [format "  left: %s %.1f ps" $end_name [get_property [get_pins $end_name] slack_min]]
+  }
+  return [llength $left]
+}
