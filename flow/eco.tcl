@@ -31,12 +31,19 @@ proc changed {inst} {
         [dict get $routed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]}
 }
 
+# Slew and capacitance first. On run p5's global-route database four
+# posterior registers of pass 2 saw 647 to 882 ps of slew at their data
+# pins, on wires of about 210 um: none were over the limit after that
+# stage's electrical repair, and these were after its timing repairs and
+# reroutes.
+global_route -start_incremental
+repair_design
+
 # Setup with scan_en at 0, as after the tree. Pin swaps and buffer removal
 # are left out: a swap changes no cell and a removal leaves no cell behind,
 # so neither would be found below and their nets would keep wires that no
 # longer fit. Sizing may turn the delay cells of earlier hold repairs on
 # long paths into buffers.
-global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 10 -max_passes 3 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
