@@ -85,7 +85,7 @@ On placement estimates the repaired global-route database misses setup by 19.4 p
 Run p4
 ------
 
-Run p4 builds the tree again with that fix (commit a2068ae) and repeats the repair stage. Before repair 1,011 endpoints missed setup with ``scan_en`` at 0 (1,794 on run p3), and the setup repair left -3.5 ps on 2 endpoints (run p3: -35.6 ps on 349). Its hold repair faced 3,927 endpoints but inserted only 455 buffers (+1.0% area) and stopped at -27.6 ps, on the write data of the posterior SRAM u_p2, and the stage report reads -25.8 ps (TNS -2.4 ns) at FF. With the SRAMs now clocked after the register mean, their inputs are harder to hold, and the repair gave up on them, presumably because their setup is tight too (the cause was not read). Global routing onward has not been run on it.
+Run p4 builds the tree again with that fix (commit a2068ae) and repeats the repair stage. Before repair 1,011 endpoints missed setup with ``scan_en`` at 0 (1,794 on run p3), and the setup repair left -3.5 ps on 2 endpoints (run p3: -35.6 ps on 349). Its hold repair faced 3,927 endpoints but inserted only 455 buffers (+1.0% area) and stopped at -27.6 ps, on the write data of the posterior SRAM u_p2, and the stage report reads -25.8 ps (TNS -2.4 ns) at FF. With the SRAMs now clocked after the register mean, their inputs are harder to hold. The paths were read afterwards (``p5_sram_levels.rst``): the short hold paths share their last gate with the long write paths, and where the repair did put a delay cell on the shared branch, setup failed instead. Global routing onward was not run on it; run p5 replaced it.
 
 What was not run
 ----------------

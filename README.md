@@ -16,10 +16,10 @@ Run p2 after placement and cloning (`runs/p2_first_full_pass.rst`): the posterio
 | Codeword latency (last beat to first byte) | at most 6,200 cycles, identical | 5,610, spread 0 | signoff bench, run `workload`, commit 07f068c |
 | Mapper latency (port to write buffer) | at most 9 cycles | 4 | latency monitor in the RTL, signoff bench, commit 07f068c |
 | Sustained run at 128 lanes | 6,000 interval, fixed latency | 6,000, latency 4,536, spread 0 | `tests/run_bench_128.sh`, commit 3501b49 |
-| Clock, setup at SS with OCV | 888 ps, slack 0 or more | -3.5 ps (2 endpoints) after the tree and its setup repair, with `scan_en` at 0 as in the functional mode (repair's last line, run p4); run p3 read -179.1 ps (489 endpoints) on global-route parasitics after the repair there | runs p4 and p3, `runs/p3_split_gates.rst` |
-| Hold at FF | slack 0 or more | +0.8 ps after global route and its repair (3,383 hold buffers in all) | run p3 |
-| Scan shift through every chain | every chain shifts | 16 chains, 40,616 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the repaired tree database of run p3 |
-| Clock tree (own report, SS) | no limit of its own | insertion 489.5 to 584.5 ps, skew 95.0 ps, worst clock slew 52.2 ps | `scripts/report_clock_tree`, run p3 |
+| Clock, setup at SS with OCV | 888 ps, slack 0 or more | -212.5 ps (TNS -3.7 ns) on global-route parasitics after the global route stage's repair, with `scan_en` at 0 as in the functional mode; the worst ends are eight pass-2 posterior registers behind 210 um wires with slew violations, then u_p3's write data | run p5, `runs/p5_sram_levels.rst` |
+| Hold at FF | slack 0 or more | +0.6 ps after global route and its repair (695 + 538 hold buffers) | run p5 |
+| Scan shift through every chain | every chain shifts | 16 chains, 40,616 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the repaired tree database of run p5 |
+| Clock tree (own report, SS) | no limit of its own | registers 489.5 to 593.4 ps, skew 103.9 ps, worst clock slew 52.2 ps; SRAMs 56.8 ps before to 20.7 ps after the register mean | `scripts/report_clock_tree`, run p5 |
 | Stage balance after routing | within 20% | not measured: no routed run | |
 | Fanout after placement | at most 24 loads | 40,616 registers within 24, 508 clones | `scripts/check_fanout` on run p2 |
 | SLVT share | at most 25% of cells | 0.59% of 233,855 cells | `scripts/check_vt_mix` on the tree database of run p2 |
@@ -52,7 +52,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 |---|---|
 | `make ci` | the test command: model tests and the project's own check tests (CI runs it through `.ci/run`) |
 | `bash tests/run_bench.sh` | the top-level bench, all runs, in Verilator |
-| `make synth`, `make floorplan`, `make place`, `make tree`, `make cts`, `make groute`, `make route`, `make finish` | the flow, one checkpoint database a stage under `build/flow/`, eight threads (detailed routing fourteen) |
+| `make synth`, `make floorplan`, `make place`, `make tree`, `make cts`, `make groute`, `make route`, `make eco`, `make finish` | the flow, one checkpoint database a stage under `build/flow/`, eight threads (detailed routing fourteen) |
 | `make report-clock-tree`, `make check-fanout`, `make check-floorplan` | the project's own reports and checks on the flow's databases |
 | `make signoff` | the whole sign-off run and the project's own checks |
 
