@@ -78,6 +78,6 @@ Design area with macros                 58,295 um2            58,463 um2 (57% of
 
 The setup figure after repair was read on a copy of the database with global-route parasitics and ``scan_en`` at 0 (build/flow_a2). Its worst ends:
 
-- The posterior registers 264 to 271 of pass 2 in lane group 0 (-212.5 to -35.8 ps). Each stands at x = 76 um, about 210 um from the OR4 that computes it (x = 286 um, beside rotator 4), and the one buffer on the wire drives 55.6 to 74.8 fF, so the register's data pin sees 635 to 867 ps of slew. The stage report lists four of them as slew violations against 320 ps. The report before repair listed other slew violations, none of these, and electrical repair ended with none left: they appeared in the timing repairs and reroutes after it. The ECO stage now starts with electrical repair (commit 55e6627).
+- The posterior registers 264 to 271 of pass 2 in lane group 0 (-212.5 to -35.8 ps). Each stands at x = 76 um, about 210 um from the OR4 that computes it (x = 286 um, beside rotator 4), and the one buffer on the wire drives 55.6 to 74.8 fF, so the register's data pin sees 635 to 867 ps of slew. The stage report lists four of them as slew violations against 320 ps. The report before repair listed other slew violations, none of these, and electrical repair ended with none left: they appeared in the timing repairs and reroutes after it. The ECO stage now starts with electrical repair (commit 55e6627). The whole path of the worst end was placed (read from the database): it starts at the rotator clone ``g_rotator[4].u_pass2.g_low[0].copy[1]`` at x = 288 um, runs through buffers at x = 152 and 121 um to an inverter at x = 42 um that drives nine loads, back through buffers at x = 66 and 176 um to five gates at x = 287 um, and from there to the register at x = 76 um, all along y = 180 um through the channels between the posterior SRAMs. The register was cloned so that no copy drives more than 24 loads, but the inverter behind it is shared by loads from one end of the SRAM row to the other, and the setup repairs here skip gate cloning. The path crosses about 700 um of the row, so electrical repair alone is not expected to bring it within the period (an estimate, not a run).
 - The write data of u_p3 (-115.1 ps and less), whose clock comes 16.8 ps before the register mean.
 - Among the 200 worst ends read (all failing, the 200th at -3.3 ps), the rest lie between -30 and -3 ps: output entries, lanes' ``q_s3`` registers, rotator 3's ``coarse_s1``. The count of failing ends past those 200 was not read.
