@@ -164,6 +164,8 @@ The data flow sets the placement. The six posterior SRAMs run along the north ed
 
 The monitor keep-out is a 15 um square centred at 0.4 W and H/3. It is a placement blockage with routing obstructions on M1 to M4, and the rows are cut around it so that no rail or tap cell enters it.
 
+Signals route on M2 to M7 and clocks on M4 to M7. Global routing keeps 40% of M2's tracks and 30% of M3's in reserve and 15% above, With it run p5's global route ended with no overflow and the first pass of detailed routing left 77,069 violations, against 87,256 on run p3 with 25% on M2 and M3 (the two runs also differ in their trees and repairs). After detailed routing, an ECO stage times the routed database on extracted parasitics, repairs slew and setup by sizing and buffering, puts delay cells on the remaining hold paths only where setup at SS keeps 20 ps, and routes again only the nets on the pins of changed cells.
+
 Pins are on M4 on the west and east edges and on M5 on the south edge. On the west edge the clock sits at mid-height and the sample stream, reset and level targets run from the lane band down to the histogram macro. The decoded stream is on the east edge just north of D. The 16 scan-in and scan-out pairs are spread along the south edge, one pair under each sixteenth of the width, with ``scan_en`` in the middle.
 
 The grid has M1 rails, M5 straps of 0.12 um and M6 straps of 0.288 um at a pitch of 5.4 um, and M7 straps of 0.544 um at 10.8 um that are the block's ``VDD`` and ``VSS`` pins. The SRAMs' M4 supply bars are joined by the M5 straps that cross them. The static IR analysis feeds each rail only where the chip's M8 straps, at a pitch of 20 um, cross the M7 pins.
