@@ -4,9 +4,9 @@
 
 The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item.
 
-![Placed layout of run p2](runs/layout_p2_place.png)
+![Layout of run p5 after global route](runs/layout_p5_groute.png)
 
-Run p2 after placement and cloning (`runs/p2_first_full_pass.rst`): the posterior SRAMs in mirrored pairs along the north edge, the check-state SRAMs on the east edge, the decoded-bit and histogram SRAMs in the south corners, the eight lane groups in columns under the posterior row, registers in red, and the monitor keep-out at 40% of the width and a third of the height. No run has been routed yet.
+Run p5 after global route and its repair (`runs/p5_sram_levels.rst`): the posterior SRAMs in mirrored pairs along the north edge with their channels, the check-state SRAMs on the east edge, the decoded-bit and histogram SRAMs in the south corners, the eight lane groups in columns under the posterior row, registers in red, and the monitor keep-out at 40% of the width and a third of the height. Global routes are not drawn. No run has been detail-routed to the end yet.
 
 ## Targets and measured results
 
