@@ -81,3 +81,23 @@ The setup figure after repair was read on a copy of the database with global-rou
 - The posterior registers 264 to 271 of pass 2 in lane group 0 (-212.5 to -35.8 ps). Each stands at x = 76 um, about 210 um from the OR4 that computes it (x = 286 um, beside rotator 4), and the one buffer on the wire drives 55.6 to 74.8 fF, so the register's data pin sees 635 to 867 ps of slew. The stage report lists four of them as slew violations against 320 ps. The report before repair listed other slew violations, none of these, and electrical repair ended with none left: they appeared in the timing repairs and reroutes after it. The ECO stage now starts with electrical repair (commit 55e6627). The whole path of the worst end was placed (read from the database): it starts at the rotator clone ``g_rotator[4].u_pass2.g_low[0].copy[1]`` at x = 288 um, runs through buffers at x = 152 and 121 um to an inverter at x = 42 um that drives nine loads, back through buffers at x = 66 and 176 um to five gates at x = 287 um, and from there to the register at x = 76 um, all along y = 180 um through the channels between the posterior SRAMs. The register was cloned so that no copy drives more than 24 loads, but the inverter behind it is shared by loads from one end of the SRAM row to the other, and the setup repairs here skip gate cloning. The path crosses about 700 um of the row, so electrical repair alone is not expected to bring it within the period (an estimate, not a run).
 - The write data of u_p3 (-115.1 ps and less), whose clock comes 16.8 ps before the register mean.
 - Among the 200 worst ends read (all failing, the 200th at -3.3 ps), the rest lie between -30 and -3 ps: output entries, lanes' ``q_s3`` registers, rotator 3's ``coarse_s1``. The count of failing ends past those 200 was not read.
+
+Detailed route
+--------------
+
+The detailed route stage (fourteen threads, up to ten iterations) started on the global-route database at 00:14 UTC. Pin access took 16 minutes, as on run p3. Violations after each iteration:
+
+========== ============== ============== ============================================
+Iteration  Run p3         Run p5         Run p5's time
+========== ============== ============== ============================================
+0          87,256         77,069         31.7 min (run p3: 38.1 min)
+1          (stopped)      10,756         33.0 min
+2          (stopped)      7,827          20.2 min
+3                         274            8.7 min
+4                         13             1.2 min
+5                         1              0.2 min
+6                         1              0.0 min
+7                         0              0.4 min
+========== ============== ============== ============================================
+
+After iteration 1 the violations were still mostly on M2 (eolKeepOut 3,120, Recheck 949, Short 612, EOL 576) and M3 (Metal Spacing 1,796). The router reached no violations in its eighth iteration (number 7), 1 hour 36 minutes after pin access (19 hours of CPU, 25.8 GB at the peak), and the stage ended at 02:09 UTC, 1 hour 55 minutes after it started. Its DRC report is empty, and ``check_antennas`` found no net or pin violations (the kit's LEFs carry no antenna rules, so that check has no rule to apply). The routed database is ``build/flow/route.odb`` (388 MB).

@@ -6,7 +6,7 @@ The design is **not signed off**. The table below gives each target with its mea
 
 ![Layout of run p5 after global route](runs/layout_p5_groute.png)
 
-Run p5 after global route and its repair (`runs/p5_sram_levels.rst`): the posterior SRAMs in mirrored pairs along the north edge with their channels, the check-state SRAMs on the east edge, the decoded-bit and histogram SRAMs in the south corners, the eight lane groups in columns under the posterior row, registers in red, and the monitor keep-out at 40% of the width and a third of the height. Global routes are not drawn. No run has been detail-routed to the end yet.
+Run p5 after global route and its repair (`runs/p5_sram_levels.rst`): the posterior SRAMs in mirrored pairs along the north edge with their channels, the check-state SRAMs on the east edge, the decoded-bit and histogram SRAMs in the south corners, the eight lane groups in columns under the posterior row, registers in red, and the monitor keep-out at 40% of the width and a third of the height. Global routes are not drawn. Its detailed route has since ended with no router violations; ECO, finishing, GDS and sign-off have not been run on it.
 
 ## Targets and measured results
 
