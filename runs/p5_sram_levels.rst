@@ -101,3 +101,20 @@ Iteration  Run p3         Run p5         Run p5's time
 ========== ============== ============== ============================================
 
 After iteration 1 the violations were still mostly on M2 (eolKeepOut 3,120, Recheck 949, Short 612, EOL 576) and M3 (Metal Spacing 1,796). The router reached no violations in its eighth iteration (number 7), 1 hour 36 minutes after pin access (19 hours of CPU, 25.8 GB at the peak), and the stage ended at 02:09 UTC, 1 hour 55 minutes after it started. Its DRC report is empty, and ``check_antennas`` found no net or pin violations (the kit's LEFs carry no antenna rules, so that check has no rule to apply). The routed database is ``build/flow/route.odb`` (388 MB).
+
+Timing of the routed database
+-----------------------------
+
+The routed database was extracted with the kit's rules (``extract_parasitics``, one SPEF read for each corner) and timed in a session of its own (build/flow_r1, not a flow stage and not sign-off):
+
+======================================= =========================================================
+Point                                   Routed, extracted
+======================================= =========================================================
+Setup at SS, ``scan_en`` at 0           -290.9 ps, TNS -5.9 ns; the 100 worst ends read all fail
+Hold at FF, ``scan_en`` free            -14.3 ps, TNS -0.10 ns
+Max slew (320 ps)                       418 pins, worst 1,076 ps at posterior register 269's data
+Max capacitance                         none
+Design area with macros                 58,463 um2
+======================================= =========================================================
+
+The worst setup ends are the same posterior registers 264 to 271 of pass 2 in lane group 0 (-290.9 to -133.8 ps), then a posterior bit register of lane 0 in that group (-128.3 ps), rotator 3's ``coarse_s1`` (-101.3 ps) and u_p3's write data (-97.9 ps). The hold misses are lanes' ``parity_s3`` and ``old_state`` registers and a packet header register (-7.1 ps and less). The ECO stage (slew and setup repair, then the hold patch) is the next step on this database; the posterior registers' paths need more than it offers (see above).

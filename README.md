@@ -16,8 +16,8 @@ Run p5 after global route and its repair (`runs/p5_sram_levels.rst`): the poster
 | Codeword latency (last beat to first byte) | at most 6,200 cycles, identical | 5,610, spread 0 | signoff bench, run `workload`, commit 07f068c |
 | Mapper latency (port to write buffer) | at most 9 cycles | 4 | latency monitor in the RTL, signoff bench, commit 07f068c |
 | Sustained run at 128 lanes | 6,000 interval, fixed latency | 6,000, latency 4,536, spread 0 | `tests/run_bench_128.sh`, commit 3501b49 |
-| Clock, setup at SS with OCV | 888 ps, slack 0 or more | -212.5 ps (TNS -3.7 ns) on global-route parasitics after the global route stage's repair, with `scan_en` at 0 as in the functional mode; the worst ends are eight pass-2 posterior registers behind 210 um wires with slew violations, then u_p3's write data | run p5, `runs/p5_sram_levels.rst` |
-| Hold at FF | slack 0 or more | +0.6 ps after global route and its repair (695 + 538 hold buffers) | run p5 |
+| Clock, setup at SS with OCV | 888 ps, slack 0 or more | -290.9 ps (TNS -5.9 ns) on the routed database with extracted parasitics, `scan_en` at 0 as in the functional mode, before the ECO stage; the worst ends are eight pass-2 posterior registers whose paths cross the SRAM row three times, then u_p3's write data | run p5, `runs/p5_sram_levels.rst` |
+| Hold at FF | slack 0 or more | -14.3 ps (TNS -0.10 ns) on the routed database, extracted, before the ECO stage (+0.6 ps at global route) | run p5 |
 | Scan shift through every chain | every chain shifts | 16 chains, 40,616 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the repaired tree database of run p5 |
 | Clock tree (own report, SS) | no limit of its own | registers 489.5 to 593.4 ps, skew 103.9 ps, worst clock slew 52.2 ps; SRAMs 56.8 ps before to 20.7 ps after the register mean | `scripts/report_clock_tree`, run p5 |
 | Stage balance after routing | within 20% | not measured: no routed run | |
