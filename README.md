@@ -20,7 +20,7 @@ Run p5 after global route and its repair (`runs/p5_sram_levels.rst`): the poster
 | Hold at FF | slack 0 or more | -14.3 ps (TNS -0.10 ns) on the routed database, extracted, before the ECO stage (+0.6 ps at global route) | run p5 |
 | Scan shift through every chain | every chain shifts | 16 chains, 40,616 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the repaired tree database of run p5 |
 | Clock tree (own report, SS) | no limit of its own | registers 489.5 to 593.4 ps, skew 103.9 ps, worst clock slew 52.2 ps; SRAMs 56.8 ps before to 20.7 ps after the register mean | `scripts/report_clock_tree`, run p5 |
-| Stage balance after routing | within 20% | not measured: no routed run | |
+| Stage balance after routing | within 20% | not measured yet: run p5's routed database came at the end of its session and `scripts/check_stage_balance` has not been run on it | |
 | Fanout after placement | at most 24 loads | 40,616 registers within 24, 508 clones | `scripts/check_fanout` on run p2 |
 | SLVT share | at most 25% of cells | 0.59% of 233,855 cells | `scripts/check_vt_mix` on the tree database of run p2 |
 | Static IR drop | at most 3% per rail | not measured: no final database | |
