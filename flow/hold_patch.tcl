@@ -9,8 +9,13 @@
 # hold path, the first connection after the startpoint whose load has at
 # least 60 ps of setup slack, puts an HB1xp67 in front of that load, and
 # grows it through HB2 to HB4 while the end still misses hold and the cell's
-# output keeps 20 ps of setup slack; a step that breaks that is undone.
+# output keeps 20 ps of setup slack; a growth step that breaks that is
+# undone. The first HB1xp67 stays even if it alone leaves less than 20 ps;
+# only the 60 ps asked of the load before it guards that case.
 # Ends whose paths offer no such connection are left and reported.
+# The four cell names repeat those of the repair and global-route stages'
+# hold repair; sharing them through flow/common.tcl would rebuild every
+# stage, so they are written out here.
 
 proc patch_hold {margin prefix} {
   set cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
