@@ -86,8 +86,12 @@ $(FLOW)/route.sha: $(FLOW)/groute.odb FORCE
 
 $(FLOW)/eco.sha: $(FLOW)/route.odb FORCE
 	$(call stamp,$(STAGE_INPUTS) flow/eco.tcl flow/hold_patch.tcl $(FLOW)/route.sha)
-$(FLOW)/finish.sha: $(FLOW)/eco.odb FORCE
-	$(call stamp,$(STAGE_INPUTS) flow/finish.tcl $(FLOW)/eco.sha)
+# Finishing starts from the ECO stage, or with ECO=0 straight from detailed
+# routing, for a pass through sign-off of the layout as routed
+ECO ?= 1
+export FINISH_FROM := $(if $(filter 1,$(ECO)),eco,route)
+$(FLOW)/finish.sha: $(FLOW)/$(FINISH_FROM).odb FORCE
+	$(call stamp,$(STAGE_INPUTS) flow/finish.tcl $(FLOW)/$(FINISH_FROM).sha)
 
 $(FLOW)/%.odb: $(FLOW)/%.sha
 	$(call openroad,flow/$*.tcl,,$*)
@@ -136,8 +140,10 @@ picture:
 	$(KLAYOUT) -rd def_file=$(FLOW)/$(STAGE).def -rd png=$(FLOW)/$(STAGE).png -r flow/picture.py
 
 # Sign-off
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
 signoff: finish $(SYNTH_NETLIST)
-	signoff run signoff/ldpc_slice.toml --out build/signoff/ldpc_slice
+	signoff run signoff/ldpc_slice.toml --out build/signoff/ldpc_slice $(SIGNOFF_ARGS)
 
 # CI: the flow through global placement and its checks
 ci-place: $(FLOW)/scan.odb
