@@ -19,7 +19,8 @@ foreach corner $corners {
 }
 report_stage eco_before
 
-# Cells as routed: master and location of each
+# Cells and nets as routed: master and location of each cell, and the
+# pins of each signal net
 set routed [dict create]
 foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -30,6 +31,16 @@ proc changed {inst} {
   expr {![dict exists $routed $name] ||
         [dict get $routed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]}
 }
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+  lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+  return [lsort $pins]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set connections [$net getName] [net_pins $net]
+}
 
 # Slew and capacitance first. On run p5's global-route database four
 # posterior registers of pass 2 saw 647 to 882 ps of slew at their data
@@ -39,13 +50,13 @@ proc changed {inst} {
 global_route -start_incremental
 repair_design
 
-# Setup with scan_en at 0, as after the tree. Pin swaps and buffer removal
-# are left out: a swap changes no cell and a removal leaves no cell behind,
-# so neither would be found below and their nets would keep wires that no
-# longer fit. Sizing may turn the delay cells of earlier hold repairs on
-# long paths into buffers.
+# Setup with scan_en at 0, as after the tree. Gate cloning is left out,
+# since it would also copy clock gates off the built tree, and so is buffer
+# removal, which stopped the incremental global route on run p5's routed
+# database (GRT-0703, no segment at the pin position). Sizing may turn the
+# delay cells of earlier hold repairs on long paths into buffers.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 10 -max_passes 3 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+repair_timing -setup -repair_tns 10 -max_passes 3 -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 
 # Hold with scan_en free, by the hold patch (flow/hold_patch.tcl), which
@@ -56,24 +67,41 @@ foreach round {1 2 3 4} {
 }
 
 # Only new and resized cells are legalized; every other placed cell is
-# locked in place meanwhile.
+# locked in place meanwhile. They keep a site free on each side, so that no
+# routed cell gets a new neighbour beside its pins, which can take their
+# access points: on run p5 the router stopped on a register's scan-enable
+# pin that had none left (DRT-1231).
 set locked {}
+set moving {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![changed $inst]} {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[changed $inst]} {
+    lappend moving $inst
+  } else {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+set moving_cells [lmap inst $moving { get_cells [string map {/ \\/} [$inst getName]] }]
+set_placement_padding -instances $moving_cells -left 1 -right 1
 detailed_placement -max_displacement {60 30}
+set_placement_padding -instances $moving_cells -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# The nets on the pins of each new, resized or moved cell lose their wires
-# and are routed again.
+# Nets whose pins changed, and the nets on the pins of each new, resized
+# or moved cell, lose their wires and are routed again.
 set cells 0
 set nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set nets $name $net
+  }
+}
 foreach inst [$block getInsts] {
   if {![changed $inst]} continue
   incr cells
@@ -93,11 +121,34 @@ puts [format "ECO: %d cells new, resized or moved; %d nets to route again" $cell
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt -verbose
 global_connect
 
-set_thread_count 14
-detailed_route \
-  -output_drc $build/reports/eco_drc.rpt \
-  -droute_end_iter 10 \
-  -verbose 1
+# The ECO runs beside sign-off runs, so it takes eight cores; the count is
+# fixed, so the result repeats.
+# A pin that has lost its access points stops the router (DRT-1231). Its
+# net then loses its wires too, and the router starts again, at most three
+# times.
+set_thread_count 8
+proc route_eco {} {
+  global build
+  detailed_route \
+    -output_drc $build/reports/eco_drc.rpt \
+    -droute_end_iter 10 \
+    -verbose 1
+}
+for {set attempt 1} {1} {incr attempt} {
+  set route_log ""
+  if {![catch {tee -variable route_log route_eco} message]} break
+  if {$attempt > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+    error $message
+  }
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ ""} $pin]] }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
+  # A net that was already to be routed again gains nothing from a restart
+  set wire [[$iterm getNet] getWire]
+  if {$wire eq "NULL"} { error $message }
+  odb::dbWire_destroy $wire
+  puts "ECO: the router found no access to $pin; its net is routed again (attempt [expr {$attempt + 1}])"
+}
 check_antennas -report_file $build/reports/eco_antennas.rpt
 
 save_stage eco
