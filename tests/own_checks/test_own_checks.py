@@ -43,6 +43,19 @@ def test_bench_figures():
     assert code == 0 and "PASS: 4 figures" in output
 
 
+def test_bench_figures_simulator_report(tmp_path):
+    passed = (CASES / "bench_within.log").read_text().rstrip("\n")
+    report = "\n- tb/ldpc_slice_tb.sv:224: Verilog $finish\n- Verilator: $finish at 24us; walltime 4.093 s\n"
+    log = tmp_path / "reported.log"
+    log.write_text(passed + report)
+    code, output = run(SCRIPTS / "check_bench_figures", log)
+    assert code == 0 and "PASS: 4 figures" in output
+    failed = tmp_path / "failed.log"
+    failed.write_text(passed.replace("BENCH PASS", "BENCH FAIL latency") + report)
+    code, output = run(SCRIPTS / "check_bench_figures", failed)
+    assert code != 0 and "does not end in BENCH PASS" in output
+
+
 def test_bench_figures_without_figures(tmp_path):
     log = tmp_path / "silent.log"
     log.write_text("BENCH PASS\n")
