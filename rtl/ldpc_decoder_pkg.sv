@@ -51,12 +51,37 @@ package ldpc_decoder_pkg;
   // State rows follow the 138 sign rows of the six layers of one parity
   localparam int STATE_ROW_BASE = 138;
 
-  // Magnitude of the message of edge k: the other edge's least less the offset of 1
+  // Least magnitude among the other edges of a check
+  function automatic logic [3:0] other_least(logic [3:0] min1, logic [3:0] min2, logic [4:0] index,
+                                             logic [4:0] edge_index);
+    return edge_index == index ? min2 : min1;
+  endfunction
+
+  // Message magnitude, a least magnitude less the offset of 1
+  function automatic logic [3:0] offset_least(logic [3:0] least);
+    return least == 4'd0 ? 4'd0 : least - 4'd1;
+  endfunction
+
+  // Magnitude of the message of edge k: the other edges' least less the offset of 1
   function automatic logic [3:0] message_magnitude(logic [3:0] min1, logic [3:0] min2, logic [4:0] index,
                                                    logic [4:0] edge_index);
-    logic [3:0] least;
-    least = edge_index == index ? min2 : min1;
-    return least == 4'd0 ? 4'd0 : least - 4'd1;
+    return offset_least(other_least(min1, min2, index, edge_index));
+  endfunction
+
+  // Message as a signed value of -15..15
+  function automatic logic [4:0] signed_message(logic [3:0] magnitude, logic negative);
+    return negative ? 5'(-{1'b0, magnitude}) : {1'b0, magnitude};
+  endfunction
+
+  // Posterior less a signed message, clamped to -31..31
+  function automatic logic [5:0] subtract_message(logic [5:0] value, logic [4:0] message);
+    logic signed [6:0] difference;
+    difference = $signed({value[5], value}) - $signed({{2{message[4]}}, message});
+    if (difference > 7'sd31)
+      return 6'd31;
+    if (difference < -7'sd31)
+      return 6'h21;
+    return difference[5:0];
   endfunction
 
   // Posterior plus or minus a message magnitude, clamped to -31..31

@@ -28,6 +28,7 @@ module ldpc_lane_group_pass1
 );
 
   localparam int H = Z / LANES;
+  localparam int WINDOW_COPIES = copies_for(COUNT, STATE_BITS + 1);
 
   // Control pipeline, kept apart from the other groups' copies
   logic                             valid_a;
@@ -35,7 +36,7 @@ module ldpc_lane_group_pass1
   (* keep *) logic                  first_a;
   (* keep *) logic [4:0]            index_a;
   logic                             valid_b;
-  (* keep *) logic [H-1:0]          window_b;
+  logic [WINDOW_COPIES-1:0][H-1:0]  window_b;
   (* keep *) logic                  first_b;
   (* keep *) logic [4:0]            index_b;
   logic                             valid_c;
@@ -77,11 +78,20 @@ module ldpc_lane_group_pass1
     window_a <= cycle_window;
     first_a <= cycle_first;
     index_a <= cycle_index;
-    window_b <= window_a;
     first_b <= first_a;
     index_b <= index_a;
     index_c <= index_b;
     index_d <= index_c;
+  end
+
+  // Stage-2 window, fifteen loads in every lane: the old-state select and the sign
+  for (genvar c = 0; c < WINDOW_COPIES; c++) begin : g_window
+    (* keep *) logic [H-1:0] window;
+
+    always_ff @(posedge clk)
+      window <= window_a;
+
+    assign window_b[c] = window;
   end
 
   // Clock gates, open during reset
@@ -120,6 +130,13 @@ module ldpc_lane_group_pass1
     );
   end
 
+  // Stage 2 reads the old state, so a plane load must never meet a window there
+  always_ff @(posedge clk) begin
+    if (!reset[0])
+      assert (!(valid_b && plane_d3 != '0))
+        else $error("ldpc_lane_group_pass1: old-state plane load meets a window in stage 2");
+  end
+
   // Lanes
   for (genvar i = 0; i < COUNT; i++) begin : g_lane
     localparam int LANE = FIRST + i;
@@ -139,9 +156,9 @@ module ldpc_lane_group_pass1
       .clk_q         (clk_q),
       .clk_new       (clk_new),
       .clk_old       (clk_old),
-      .window_select (window_b),
+      .window_select (window_b[i * WINDOW_COPIES / COUNT]),
       .window_first  (first_b),
-      .index_q       (index_c),
+      .index_q       (index_b),
       .index_state   (index_d),
       .sign_bits     (sign_bits),
       .posterior     (posterior_bits),

@@ -1,5 +1,6 @@
-// Pass-1 lane: checks i, i + LANES, ... of the pass-1 layer. Stage 3 forms Q = P - R_old from
-// the window of stage 2, and stage 4 folds min(|Q|, 15) and the sign of Q into the new state.
+// Pass-1 lane: checks i, i + LANES, ... of the pass-1 layer. Stage 2 selects the old state of
+// the window and takes the least magnitude of the other edges and the sign of R_old from it,
+// stage 3 forms Q = P - R_old, and stage 4 folds min(|Q|, 15) and the sign of Q into the new state.
 module ldpc_lane_pass1
   import ldpc_decoder_pkg::*;
 #(
@@ -10,7 +11,7 @@ module ldpc_lane_pass1
   input  logic                  clk_new,
   input  logic [STATE_BITS-1:0] clk_old,
 
-  // One-hot window and first-block flag, from the group
+  // One-hot window, this lane's own copy, and the first-block flag, from the group
   input  logic [Z/LANES-1:0]    window_select,
   input  logic                  window_first,
 
@@ -43,38 +44,38 @@ module ldpc_lane_pass1
     assign old_state[q] = bits;
   end
 
-  // Window
-  logic         sign_s2;
-  (* keep *) logic [H-1:0] select_s2;
-  logic         first_s2;
-
-  always_ff @(posedge clk_window) begin
-    sign_s2 <= |(sign_bits & window_select);
-    select_s2 <= window_select;
-    first_s2 <= window_first;
-  end
-
-  // Stage 3
+  // Stage 2, the old state of the window
+  // Pass 1 opens only after the last state row of its layer is read, so the last plane loads
+  // at least one edge before the first window of the layer is taken here.
   logic [STATE_BITS-1:0] old_selected;
   check_state old_current;
-  logic [3:0] old_magnitude;
-  logic       old_positive;
-  logic [5:0] q_s3;
-  (* keep *) logic first_min_s3;
-  (* keep *) logic first_rest_s3;
+  logic       old_sign;
+  logic [3:0] least_s2;
+  logic       negative_s2;
+  logic       first_s2;
 
   always_comb begin
     old_selected = '0;
     for (int q = 0; q < H; q++)
-      old_selected = old_selected | (old_state[q] & {STATE_BITS{select_s2[q]}});
+      old_selected = old_selected | (old_state[q] & {STATE_BITS{window_select[q]}});
   end
 
   assign old_current = old_selected;
-  assign old_magnitude = message_magnitude(old_current.min1, old_current.min2, old_current.index, index_q);
-  assign old_positive = !(old_current.parity ^ sign_s2);
+  assign old_sign = |(sign_bits & window_select);
+
+  always_ff @(posedge clk_window) begin
+    least_s2 <= other_least(old_current.min1, old_current.min2, old_current.index, index_q);
+    negative_s2 <= old_current.parity ^ old_sign;
+    first_s2 <= window_first;
+  end
+
+  // Stage 3
+  logic [5:0] q_s3;
+  (* keep *) logic first_min_s3;
+  (* keep *) logic first_rest_s3;
 
   always_ff @(posedge clk_q) begin
-    q_s3 <= add_message(posterior, old_magnitude, old_positive);
+    q_s3 <= subtract_message(posterior, signed_message(offset_least(least_s2), negative_s2));
     first_min_s3 <= first_s2;
     first_rest_s3 <= first_s2;
   end
