@@ -65,6 +65,18 @@ Decoder schedule
 
 Pass 1 of layer *g* and pass 2 of layer *g* - 1 run side by side in slots of three posterior port cycles: a pass-1 read, a pass-2 read and a pass-2 write. With ``LANES`` = 128 every tenth slot is followed by one loading cycle. With ``LANES`` = 64 a slot has four cycles and the fourth is the loading cycle. A block read at edge *t* is in the macro's read register after *t* + 1, leaves the first rotator stage at *t* + 2 and reaches the lanes in ``256/LANES`` lane cycles from *t* + 3. Its pass-2 write goes out in the write cycle two slots after its read, 7 or 8 edges later at 128 lanes and 9 at 64.
 
+The lanes register lane cycle *j* of that block in three stages, the first at edge *t* + 3 + *j*, the same edge at which its posteriors leave the rotator:
+
+======== =========================================================== ==============================================================
+Register Pass-1 lane                                                 Pass-2 lane
+======== =========================================================== ==============================================================
+stage 2  least magnitude of the other edges and sign of ``R_old``    ``R_old`` as a signed value, magnitude and parity of ``R_new``
+stage 3  ``Q``                                                       ``Q``, and ``R_new`` as a signed value
+stage 4  min1, min2, idx and parity of the check, updated with ``Q`` ``P_new`` of the written row
+======== =========================================================== ==============================================================
+
+Stage 2 reads the check state of the layer. Pass 1 opens a layer only once its last state row has been read, or its zero state set, so the last state plane loads at least one edge before the first window of the layer reaches stage 2, and a hand-over to pass 2 comes at least two edges before the first pass-2 window. Each lane group asserts that no plane load or hand-over meets a window in stage 2.
+
 A layer switch hands the old and new check state of the pass-1 layer to pass 2 once both passes have drained their lanes. From the second iteration on, pass 1 then waits while the 14 state rows of its next layer are read, about 16 cycles at every switch. A 69-bit scoreboard marks a column at its pass-1 read and clears the mark at the pass-2 write of the same layer, and a pass-1 read of a marked column waits. Marking only between the pass-2 read and the write is not enough: the weight-12 column is in every layer, and pass 1 of the next layer could read it after the current layer's pass-1 read but before its pass-2 read, in the wrong rotation and without the update. The schedule ROM orders pass 1 to read first the columns that the previous layer does not write, and pass 2 to write first the columns that the next layer reads, in the order it reads them. With these orders pass 1 never waits on the scoreboard.
 
 ``scripts/gen_schedule.py`` makes the orders and the ROM from ``model/code.py``, runs the controller cycle by cycle under the same rules as the RTL and checks the result: one posterior access a cycle, at most one access a cycle on each check-state macro, a loading cycle at least every 31 cycles while the decoder is busy, the lane hand-over at every switch, and that every read of a column, in pass 1, pass 2 or extraction, sees the write of the layer before it in layer order. It writes the figures below into ``ldpc_schedule_pkg``, counted in edges after the edge that samples ``decode_start``.
@@ -85,7 +97,7 @@ Pass-1 slots lost to the scoreboard                    0                0
 
 After the last write the extractor reads the sign plane of one column every four cycles, so three port cycles in four stay free for loading. It writes row 4 *c* + *q* of ``D`` five edges after the read of column *c* plus *q*, and hands the held samples to the estimator one every four cycles. A column waiting in the write buffer is written in any posterior port cycle that the decode and the extraction leave free, and at once while the decoder is idle.
 
-Controls that fan out across the lanes or a row of macro pins are registered in copies. No copy drives more than 23 loads, counted through buffers and inverters, because the scan chain adds the next flop's scan input and the limit is 24. A 2:1 multiplexer takes its select in both polarities and counts twice, so every shift bit of a rotator level has 24 copies of at most 11 multiplexers each, and the write-data selects of the posterior and check-state macros are copied the same way. The lane-cycle window is one-hot from its counter on, so a window bit drives one AND-OR input per lane. Each lane group keeps its own copies of the window, the edge index, the first-block flag and the state-plane selects, and each lane its own window and first-block registers at stages 2 and 3. Every copy is a scalar or packed variable of its own generate block or module with a keep attribute, because synthesis merges registers with equal inputs and drops the attribute from unpacked arrays. The controller holds a block's shift, edge index and first-block flag until its next block, so the rotators and the lane-cycle registers take them without an enable. The schedule ROM address in the controller and the extractor's held-bit columns are not copied in the RTL, and the cloning stage after placement splits them.
+Controls that fan out across the lanes or a row of macro pins are registered in copies. No copy drives more than 23 loads, counted through buffers and inverters, because the scan chain adds the next flop's scan input and the limit is 24. A 2:1 multiplexer takes its select in both polarities and counts twice, so every shift bit of a rotator level has 24 copies of at most 11 multiplexers each, and the write-data selects of the posterior and check-state macros are copied the same way. The lane-cycle window is one-hot from its counter on. Each lane group keeps its own copies of the window, the edge index, the first-block flag and the state-plane selects. A window bit selects 14 state bits and a sign in stage 2, so every lane has its own copy of the window (a pass-2 lane one for each state), and every pass-1 lane its own first-block registers at stage 3. Every copy is a scalar or packed variable of its own generate block or module with a keep attribute, because synthesis merges registers with equal inputs and drops the attribute from unpacked arrays. The controller holds a block's shift, edge index and first-block flag until its next block, so the rotators and the lane-cycle registers take them without an enable. The schedule ROM address in the controller and the extractor's held-bit columns are not copied in the RTL, and the cloning stage after placement splits them.
 
 Each codeword makes these accesses:
 

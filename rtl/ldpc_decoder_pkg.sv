@@ -84,11 +84,10 @@ package ldpc_decoder_pkg;
     return difference[5:0];
   endfunction
 
-  // Posterior plus or minus a message magnitude, clamped to -31..31
-  function automatic logic [5:0] add_message(logic [5:0] value, logic [3:0] magnitude, logic subtract);
+  // Posterior plus a signed message, clamped to -31..31
+  function automatic logic [5:0] add_message(logic [5:0] value, logic [4:0] message);
     logic signed [6:0] sum;
-    sum = subtract ? $signed({value[5], value}) - $signed({3'b000, magnitude})
-                   : $signed({value[5], value}) + $signed({3'b000, magnitude});
+    sum = $signed({value[5], value}) + $signed({{2{message[4]}}, message});
     if (sum > 7'sd31)
       return 6'd31;
     if (sum < -7'sd31)

@@ -31,7 +31,8 @@ module ldpc_lane_group_pass2
 );
 
   localparam int H = Z / LANES;
-  localparam int WINDOW_COPIES = copies_for(COUNT, 3);
+  localparam int OLD_COPIES = copies_for(COUNT, STATE_BITS + 1);
+  localparam int NEW_COPIES = copies_for(COUNT, STATE_BITS);
   localparam int STORE_COPIES = copies_for(COUNT, H);
 
   // Control pipeline, kept apart from the other groups' copies
@@ -39,13 +40,13 @@ module ldpc_lane_group_pass2
   (* keep *) logic [H-1:0]          window_a;
   (* keep *) logic [4:0]            index_a;
   logic                             valid_b;
-  logic [WINDOW_COPIES-1:0][H-1:0]  window_b;
+  logic [OLD_COPIES-1:0][H-1:0]     old_window_b;
+  logic [NEW_COPIES-1:0][H-1:0]     new_window_b;
   (* keep *) logic [H-1:0]          row_window_b;
-  (* keep *) logic [4:0]            index_b;
+  (* keep *) logic [4:0]            index_old_b;
+  (* keep *) logic [4:0]            index_new_b;
   logic                             valid_c;
   (* keep *) logic [H-1:0]          row_window_c;
-  (* keep *) logic [4:0]            index_old_c;
-  (* keep *) logic [4:0]            index_new_c;
   logic [H-1:0]                     row_enable;
   logic                             copy_enable;
   logic [STORE_COPIES-1:0][STATE_BITS-1:0] store_plane;
@@ -70,20 +71,29 @@ module ldpc_lane_group_pass2
     window_a <= cycle_window;
     index_a <= cycle_index;
     row_window_b <= window_a;
-    index_b <= index_a;
+    index_old_b <= index_a;
+    index_new_b <= index_a;
     row_window_c <= row_window_b;
-    index_old_c <= index_b;
-    index_new_c <= index_b;
   end
 
-  // Stage-2 window, three loads in every lane
-  for (genvar c = 0; c < WINDOW_COPIES; c++) begin : g_window
+  // Stage-2 windows, fifteen loads in every lane for the old state and its sign and fourteen
+  // for the new state
+  for (genvar c = 0; c < OLD_COPIES; c++) begin : g_old_window
     (* keep *) logic [H-1:0] window;
 
     always_ff @(posedge clk)
       window <= window_a;
 
-    assign window_b[c] = window;
+    assign old_window_b[c] = window;
+  end
+
+  for (genvar c = 0; c < NEW_COPIES; c++) begin : g_new_window
+    (* keep *) logic [H-1:0] window;
+
+    always_ff @(posedge clk)
+      window <= window_a;
+
+    assign new_window_b[c] = window;
   end
 
   // State plane of the next state row, one copy for each few lanes
@@ -132,6 +142,13 @@ module ldpc_lane_group_pass2
     );
   end
 
+  // Stage 2 reads the state of the layer, so a hand-over must never meet a window there
+  always_ff @(posedge clk) begin
+    if (!reset)
+      assert (!(valid_b && copy_enable))
+        else $error("ldpc_lane_group_pass2: state hand-over meets a window in stage 2");
+  end
+
   // Lanes
   for (genvar i = 0; i < COUNT; i++) begin : g_lane
     localparam int LANE = FIRST + i;
@@ -153,9 +170,10 @@ module ldpc_lane_group_pass2
       .clk_row       (clk_row),
       .pass1_old     (pass1_old[i]),
       .pass1_new     (pass1_new[i]),
-      .window_select (window_b[i * WINDOW_COPIES / COUNT]),
-      .index_old     (index_old_c),
-      .index_new     (index_new_c),
+      .old_window    (old_window_b[i * OLD_COPIES / COUNT]),
+      .new_window    (new_window_b[i * NEW_COPIES / COUNT]),
+      .index_old     (index_old_b),
+      .index_new     (index_new_b),
       .store_select  (store_plane[i * STORE_COPIES / COUNT]),
       .sign_bits     (sign_bits),
       .posterior     (posterior_bits),

@@ -1,5 +1,7 @@
 // Pass-2 lane: forms Q again from the old state, adds the message of the new state and
-// holds the new posteriors and signs of its checks until the row is written back.
+// holds the new posteriors and signs of its checks until the row is written back. Stage 2
+// selects both states of the window and forms R_old and the magnitude of R_new, stage 3 forms
+// Q and the signed R_new, and stage 4 adds them.
 module ldpc_lane_pass2
   import ldpc_decoder_pkg::*;
 #(
@@ -14,8 +16,9 @@ module ldpc_lane_pass2
   input  check_state [Z/LANES-1:0] pass1_old,
   input  check_state [Z/LANES-1:0] pass1_new,
 
-  // Group controls, the window one-hot
-  input  logic [Z/LANES-1:0]    window_select,
+  // Group controls, the window one-hot in this lane's own copies for each state
+  input  logic [Z/LANES-1:0]    old_window,
+  input  logic [Z/LANES-1:0]    new_window,
   input  logic [4:0]            index_old,
   input  logic [4:0]            index_new,
   input  logic [STATE_BITS-1:0] store_select,
@@ -46,55 +49,53 @@ module ldpc_lane_pass2
     assign state_bit[q] = |(new_state[q] & store_select);
   end
 
-  // Window
-  logic         sign_s2;
-  (* keep *) logic [H-1:0] select_old_s2;
-  (* keep *) logic [H-1:0] select_new_s2;
-
-  always_ff @(posedge clk_window) begin
-    sign_s2 <= |(sign_bits & window_select);
-    select_old_s2 <= window_select;
-    select_new_s2 <= window_select;
-  end
-
-  // Stage 3
+  // Stage 2, the old and new messages of the edge
   logic [STATE_BITS-1:0] old_selected;
   logic [STATE_BITS-1:0] new_selected;
   check_state old_current;
   check_state new_current;
-  logic [5:0] q_s3;
-  logic [3:0] magnitude_s3;
-  logic       parity_s3;
-
+  logic       old_sign;
   logic [3:0] old_magnitude;
-  logic       old_positive;
-  logic [3:0] new_magnitude;
+  logic [4:0] old_message_s2;
+  logic [3:0] new_magnitude_s2;
+  logic       new_parity_s2;
 
   always_comb begin
     old_selected = '0;
     new_selected = '0;
     for (int q = 0; q < H; q++) begin
-      old_selected = old_selected | (old_state[q] & {STATE_BITS{select_old_s2[q]}});
-      new_selected = new_selected | (new_state[q] & {STATE_BITS{select_new_s2[q]}});
+      old_selected = old_selected | (old_state[q] & {STATE_BITS{old_window[q]}});
+      new_selected = new_selected | (new_state[q] & {STATE_BITS{new_window[q]}});
     end
   end
 
   assign old_current = old_selected;
   assign new_current = new_selected;
+  assign old_sign = |(sign_bits & old_window);
   assign old_magnitude = message_magnitude(old_current.min1, old_current.min2, old_current.index, index_old);
-  assign old_positive = !(old_current.parity ^ sign_s2);
-  assign new_magnitude = message_magnitude(new_current.min1, new_current.min2, new_current.index, index_new);
+
+  always_ff @(posedge clk_window) begin
+    old_message_s2 <= signed_message(old_magnitude, old_current.parity ^ old_sign);
+    new_magnitude_s2 <= message_magnitude(new_current.min1, new_current.min2, new_current.index, index_new);
+    new_parity_s2 <= new_current.parity;
+  end
+
+  // Stage 3
+  logic [5:0] q_value;
+  logic [5:0] q_s3;
+  logic [4:0] new_message_s3;
+
+  assign q_value = subtract_message(posterior, old_message_s2);
 
   always_ff @(posedge clk_q) begin
-    q_s3 <= add_message(posterior, old_magnitude, old_positive);
-    magnitude_s3 <= new_magnitude;
-    parity_s3 <= new_current.parity;
+    q_s3 <= q_value;
+    new_message_s3 <= signed_message(new_magnitude_s2, new_parity_s2 ^ q_value[5]);
   end
 
   // Stage 4
   logic [5:0] posterior_new;
 
-  assign posterior_new = add_message(q_s3, magnitude_s3, parity_s3 ^ q_s3[5]);
+  assign posterior_new = add_message(q_s3, new_message_s3);
 
   for (genvar q = 0; q < H; q++) begin : g_row
     logic [5:0] posterior_s4;
