@@ -30,11 +30,11 @@ Edge        Register       Work
 =========== ============== ===================================================================
 1           stage 1        samples, their squares, one-hot context selects
 2           stage 2        coefficient select, radix-4 Booth partial products of ``A*y*y``, ``B*y*2**8`` and ``C*2**12`` in 13 rows, carry-save reduction to four rows
-3           stage 3        reduction to two rows and one 32-bit addition
-4           beat register  rounding, saturation, rotation to the column's stored slot order
+3           stage 3        reduction to two rows, one 32-bit addition, rounding and saturation
+4           beat register  rotation to the column's stored slot order
 =========== ============== ===================================================================
 
-The mapper latency is therefore 4 cycles. Stage 3 holds ``acc + 2**19`` (the half is part of the constant that the first row carries in its free upper bits), so the rounded LLR is bits 31 to 20 of it, less one at a negative tie (bits 19 to 0 zero and the value 0 or below), and saturation compares those 12 bits with ±7.
+The mapper latency is therefore 4 cycles. The sum in stage 3 is ``acc + 2**19`` (the half is part of the constant that the first row carries in its free upper bits), so the rounded LLR is bits 31 to 20 of it, less one at a negative tie (bits 19 to 0 zero and the value 0 or below), and saturation compares those 12 bits with ±7. Stage 3 registers only the 4-bit LLR.
 
 Decoder
 -------

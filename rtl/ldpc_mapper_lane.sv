@@ -1,9 +1,8 @@
 // One mapper evaluation, from the sliced sample to its saturated 4-bit LLR.
 // Stage 2 selects the context's coefficients, forms the radix-4 Booth partial products of A y^2 and
 // B y 2^8 beside C 2^12, and reduces these 13 rows in carry-save form to four. Stage 3 reduces them
-// to two and adds them into the 32-bit accumulator (units of 2^-20 LLR, offset by the rounding half).
-// The LLR, rounded to nearest with ties away from zero and saturated to -7..7, is taken straight
-// from stage 3.
+// to two, adds them into the 32-bit accumulator (units of 2^-20 LLR, offset by the rounding half)
+// and registers the LLR, rounded to nearest with ties away from zero and saturated to -7..7.
 module ldpc_mapper_lane (
   input  logic               clk,
   input  logic signed [7:0]  sample_s1,
@@ -69,10 +68,14 @@ module ldpc_mapper_lane (
   logic [KEPT-1:0][31:0] partial_rows;
   logic [KEPT-1:0][31:0] partial_rows_s2;
   logic [1:0][31:0]      final_rows;
-  logic [31:0]           accumulator_s3;
+  logic [31:0]           accumulator;
 
   logic signed [11:0]    whole;
   logic                  tie_down;
+  logic signed [3:0]     rounded;
+
+  // Kept so that its flops take the stage name and not that of the slice's LLR wire
+  (* keep *) logic signed [3:0] llr_s3;
 
   // Context select, one-hot
   always_comb begin
@@ -140,7 +143,7 @@ module ldpc_mapper_lane (
   always_ff @(posedge clk)
     partial_rows_s2 <= partial_rows;
 
-  // Stage 3: reduce to two rows and add
+  // Stage 3: reduce to two rows, add and round
   ldpc_carry_save #(
     .WIDTH    (32),
     .ROWS_IN  (KEPT),
@@ -150,21 +153,25 @@ module ldpc_mapper_lane (
     .rows_out (final_rows)
   );
 
-  always_ff @(posedge clk)
-    accumulator_s3 <= final_rows[0] + final_rows[1];
+  assign accumulator = final_rows[0] + final_rows[1];
 
   // The accumulator holds acc + 2^19, so its top bits are the rounded value except at a negative
   // tie, which must round down to move away from zero
-  assign whole = accumulator_s3[31:20];
-  assign tie_down = (accumulator_s3[19:0] == '0) & (whole <= 12'sd0);
+  assign whole = accumulator[31:20];
+  assign tie_down = (accumulator[19:0] == '0) & (whole <= 12'sd0);
 
   always_comb begin
     if (whole >= 12'sd7)
-      llr = 4'sd7;
+      rounded = 4'sd7;
     else if (whole <= -12'sd7)
-      llr = -4'sd7;
+      rounded = -4'sd7;
     else
-      llr = whole[3:0] - 4'(tie_down);
+      rounded = whole[3:0] - 4'(tie_down);
   end
+
+  always_ff @(posedge clk)
+    llr_s3 <= rounded;
+
+  assign llr = llr_s3;
 
 endmodule
