@@ -4,9 +4,9 @@
 
 The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item.
 
-![Layout of run p5 after global route](runs/layout_p5_groute.png)
+![Layout of run p5, finished](runs/layout_p5_final.png)
 
-Run p5 after global route and its repair (`runs/p5_sram_levels.rst`): the posterior SRAMs in mirrored pairs along the north edge with their channels, the check-state SRAMs on the east edge, the decoded-bit and histogram SRAMs in the south corners, the eight lane groups in columns under the posterior row, registers in red, and the monitor keep-out at 40% of the width and a third of the height. Global routes are not drawn. Its detailed route has since ended with no router violations; ECO, finishing, GDS and sign-off have not been run on it.
+Run p5 as routed and finished (`runs/p5_signoff.rst`): the posterior SRAMs in mirrored pairs along the north edge with their channels, the check-state SRAMs on the east edge, the decoded-bit and histogram SRAMs in the south corners, the eight lane groups in columns under the posterior row, registers in red, and the monitor keep-out at 40% of the width and a third of the height. Wires and fill are not drawn. The first whole sign-off run was made on this layout, without the ECO stage.
 
 ## Targets and measured results
 
@@ -16,31 +16,32 @@ Run p5 after global route and its repair (`runs/p5_sram_levels.rst`): the poster
 | Codeword latency (last beat to first byte) | at most 6,200 cycles, identical | 5,610, spread 0 | signoff bench, run `workload`, commit 07f068c |
 | Mapper latency (port to write buffer) | at most 9 cycles | 4 | latency monitor in the RTL, signoff bench, commit 07f068c |
 | Sustained run at 128 lanes | 6,000 interval, fixed latency | 6,000, latency 4,536, spread 0 | `tests/run_bench_128.sh`, commit 3501b49 |
-| Clock, setup at SS with OCV | 888 ps, slack 0 or more | -290.9 ps (TNS -5.9 ns) on the routed database with extracted parasitics, `scan_en` at 0 as in the functional mode, before the ECO stage; the worst ends are eight pass-2 posterior registers whose paths cross the SRAM row three times, then u_p3's write data | run p5, `runs/p5_sram_levels.rst` |
-| Hold at FF | slack 0 or more | -14.3 ps (TNS -0.10 ns) on the routed database, extracted, before the ECO stage (+0.6 ps at global route) | run p5 |
-| Scan shift through every chain | every chain shifts | 16 chains, 40,616 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the repaired tree database of run p5 |
+| Clock, setup at SS with OCV | 888 ps, slack 0 or more | -290.9 ps, 192 ends, TNS -5.89 ns (TT -156.6 ps, FF -64.6 ps); the worst path runs from rotator 4's window copy to a lane output register of that rotator across the SRAM row | sign-off slack check, run p5 without the ECO stage, `runs/p5_signoff.rst` |
+| Hold at FF | slack 0 or more | -7.1 ps at FF (51 ends, TNS -0.10 ns), -12.0 ps at SS from `scan_in[5]` | sign-off slack check, run p5 |
+| Scan shift through every chain | every chain shifts | 16 chains, 40,616 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the final netlist of run p5 |
 | Clock tree (own report, SS) | no limit of its own | registers 489.5 to 593.4 ps, skew 103.9 ps, worst clock slew 52.2 ps; SRAMs 56.8 ps before to 20.7 ps after the register mean | `scripts/report_clock_tree`, run p5 |
-| Stage balance after routing | within 20% | not measured yet: run p5's routed database came at the end of its session and `scripts/check_stage_balance` has not been run on it | |
+| Stage balance after routing | within 20% | missed: slowest stage 911.1 ps (pass 1 s3), mapper s3 663.3, pass 1 s2 633.3 and pass 2 s2 515.9 ps below the 733.5 ps floor; the RTL change that answers it is on branch `stage-balance`, not yet laid out | `scripts/check_stage_balance` on the final database of run p5 |
 | Fanout after placement | at most 24 loads | 40,616 registers within 24, 508 clones | `scripts/check_fanout` on run p2 |
-| SLVT share | at most 25% of cells | 0.59% of 233,855 cells | `scripts/check_vt_mix` on the tree database of run p2 |
-| Static IR drop | at most 3% per rail | not measured: no final database | |
+| SLVT share | at most 25% of cells | 0.63% of 238,819 cells | `scripts/check_vt_mix` on the final database of run p5 |
+| Static IR drop | at most 3% per rail | VDD 1.91%, VSS 1.88%, fed at the 481 points where the chip's M8 straps cross the M7 pins; SRAMs at the specification's power, so an estimate | sign-off ir check, run p5 |
 | Floorplan | 3:2 at 50%, keep-out, pin sides, orientations, chains, layers | 399.33 x 266.22 um at 50.0%, all met | `scripts/check_floorplan` on run p2 |
 | Planned size (`cells` in the limits) | at most 156,000 logic cells in synthesis | 213,490 | signoff size check, commit 07f068c |
-| Function checks of sign-off | lock, design, bench, coverage, mutants | all pass; mutants 29 of 30 and 18 of 20 in control logic (survivors in `runs/mutants_07f068c.rst`), coverage passes | `signoff run --only lock,design,bench,coverage,mutants`, commit 07f068c |
+| Function checks of sign-off | lock, design, bench, coverage, mutants | all pass; mutants 29 of 30 and 18 of 20 in control logic (survivors in `runs/mutants_07f068c.rst`), coverage passes | whole sign-off run on commit 07f068c (run p5), and `signoff run --only bench,coverage,mutants` on the RTL of 37f33b4 |
 | Reset, four-state | no control output unknown after reset | known from cycle 32 of reset on | `scripts/reset_xsim`, commit 07f068c |
 
 ## Outline and RTL freeze
 
-The floorplan stage derives the outline from the synthesized netlist. At commit 07f068c (run p2) the synthesized cells take 27,975 um2 and the ten SRAMs 23,748 um2, which at 50% starting utilization, with a core margin of 2.16 um on every side and a 3:2 die, gives:
+The floorplan stage derives the outline from the synthesized netlist, at 50% starting utilization with a core margin of 2.16 um on every side and a 3:2 die. The ten SRAMs take 23,748 um2.
 
-| Figure | Value |
-|---|---|
-| Die width | 399.33 um |
-| Die height | 266.22 um |
-| Die area | 106,310 um2 |
-| Core area | 103,453 um2 at 50.0% |
+| Figure | Commit 07f068c (run p5) | Commit 37f33b4 (floorplan stage only) |
+|---|---|---|
+| Synthesized cells | 27,975 um2 | 27,218 um2 |
+| Die width | 399.33 um | 396.90 um |
+| Die height | 266.22 um | 264.60 um |
+| Die area | 106,310 um2 | 105,020 um2 |
+| Core area | 103,453 um2 at 50.0% | 102,181 um2 at 49.9% |
 
-RTL freeze is declared at commit 07f068c. The one RTL change that run p2's tree report had raised, regrouping the write buffer's clock gates so that each gate's 32 slots sit beside one SRAM, is not needed. The tree stage now splits such a gate into copies by location, and on run p3's tree the write buffer's 265 gated branches lie within -27.0 to +35.2 ps of the register mean at SS, with at most 1.9 ps of skew and 15.9 ps of clock slew inside each (`runs/p3_split_gates.rst`). From here on an RTL change needs a reason from a report, a review or a failing test, and the outline above is the one to add to the limits as the goal on die area.
+RTL freeze was declared at commit 07f068c. Run p5's stage-balance check then failed (mapper s3, pass 1 s2 and pass 2 s2 more than 20% of the period below pass 1 s3, `runs/p5_signoff.rst`), and that report is the reason for the one change since: pass 1 and pass 2 select their check state in stage 2, and the mapper registers its rounded LLR in stage 3 (merge 37f33b4). The stage count, the schedule and the latency figures are unchanged, and bench, coverage and mutants pass on it. RTL freeze is declared again at 37f33b4, whose outline above is the one to add to the limits as the goal on die area. The earlier candidate, regrouping the write buffer's clock gates, was met in the tree stage instead (`runs/p3_split_gates.rst`). From here on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Tools
 
