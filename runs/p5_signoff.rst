@@ -99,7 +99,7 @@ Its first run stopped with "no timed stage register in pass1, pass2": the databa
 What the run calls for
 ----------------------
 
-- Stage balance calls for an RTL change: pass 1 and pass 2 select their check state one stage earlier, and the mapper registers its rounded LLR (branch ``stage-balance``, three commits; bench, coverage and mutants pass on it, synthesis moves the stages from 183.5 to 753.1 ps to 340.9 to 674.3 ps without wires). Routed, mapper s2 may then be the slowest and leave some stages up to about 30 ps short of the 20% band; that is an estimate, not a run.
+- Stage balance calls for an RTL change: pass 1 and pass 2 select their check state one stage earlier, and the mapper registers its rounded LLR (merge 37f33b4, three commits; bench, coverage and mutants pass on it, synthesis moves the stages from 183.5 to 753.1 ps to 340.9 to 674.3 ps without wires). Routed, mapper s2 may then be the slowest and leave some stages up to about 30 ps short of the 20% band; that is an estimate, not a run.
 - The worst setup path needs its window-select loads and the lane registers placed together. Sharing the loads of the RTL's register copies by location (tried in the clone stage, ``build/flow_p6``) did not shorten the window copies' spread (rotator 4's three copies: 312 to 313 um of load box before and after), so it is not the fix for this path.
 - The rtl check's mismatches are to be read before the next synthesis: equiv and gatesim pass, so the netlist behaves as the synthesized one and runs the bench, but the comparison with the RTL does not hold.
 - V1.S.3: see DRC above.
