@@ -1,7 +1,7 @@
 Run p5: finished as routed, and the first whole sign-off run
 ============================================================
 
-Run p5's routed database (``p5_sram_levels.rst``, netlist of commit 07f068c) went through the finishing stage straight from detailed routing (``make finish ECO=0`` with the Makefile of commit 721a69c: fill, the final database, DEF, netlist, LEF and SPEF, the GDS, one Liberty view a corner in a session of its own) and then into the whole ``signoff run`` (``make signoff ECO=0 SIGNOFF_ARGS="--record -j 7"``), the first one on a routed GDS of the full design. That run was stopped at 09:05 UTC, 3 hours 52 minutes after it started, in its routing check; every other check had reported. The ECO stage was tried three times on the same database beside it and did not finish (below).
+Run p5's routed database (``p5_sram_levels.rst``, netlist of commit 07f068c) went through the finishing stage straight from detailed routing (``make finish ECO=0`` with the Makefile of commit 721a69c: fill, the final database, DEF, netlist, LEF and SPEF, the GDS, one Liberty view a corner in a session of its own) and then into the whole ``signoff run`` (``make signoff ECO=0 SIGNOFF_ARGS="--record -j 7"``), the first one on a routed GDS of the full design. That run was stopped at 08:59 UTC, 3 hours 46 minutes after it started, in its routing check; every other check had reported. The ECO stage was tried three times on the same database beside it and did not finish (below).
 
 Finishing
 ---------
