@@ -14,6 +14,11 @@ SEQUENTIAL = re.compile(r"(DFF|SDF)\w*_ASAP7_75t_")
 TRANSPARENT = re.compile(r"(BUF|INV|HB)\w*_ASAP7_75t_")
 
 
+def plain(name):
+    """A database name without the escapes before its brackets"""
+    return name.replace("\\", "")
+
+
 def fail(check, message):
     print(f"{check}: FAIL: {message}", flush=True)
     os._exit(1)
