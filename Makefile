@@ -82,7 +82,7 @@ $(FLOW)/groute.sha: $(FLOW)/cts.odb FORCE
 	$(call stamp,$(STAGE_INPUTS) flow/steps.tcl flow/groute.tcl $(FLOW)/cts.sha)
 
 $(FLOW)/route.sha: $(FLOW)/groute.odb FORCE
-	$(call stamp,$(STAGE_INPUTS) flow/steps.tcl flow/route.tcl flow/v1_keepout.tcl $(FLOW)/groute.sha)
+	$(call stamp,$(STAGE_INPUTS) flow/steps.tcl flow/route.tcl $(FLOW)/groute.sha)
 
 $(FLOW)/eco.sha: $(FLOW)/route.odb FORCE
 	$(call stamp,$(STAGE_INPUTS) flow/steps.tcl flow/eco.tcl $(FLOW)/route.sha)
@@ -91,7 +91,7 @@ $(FLOW)/eco.sha: $(FLOW)/route.odb FORCE
 ECO ?= 1
 export FINISH_FROM := $(if $(filter 1,$(ECO)),eco,route)
 $(FLOW)/finish.sha: $(FLOW)/$(FINISH_FROM).odb FORCE
-	$(call stamp,$(STAGE_INPUTS) flow/finish.tcl flow/v1_keepout.tcl $(FLOW)/$(FINISH_FROM).sha)
+	$(call stamp,$(STAGE_INPUTS) flow/finish.tcl $(FLOW)/$(FINISH_FROM).sha)
 
 $(FLOW)/%.odb: $(FLOW)/%.sha
 	$(call openroad,flow/$*.tcl,,$*)

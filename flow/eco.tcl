@@ -48,7 +48,7 @@ foreach net [$block getNets] {
 # pins, on wires of about 210 um: none were over the limit after that
 # stage's electrical repair, and these were after its timing repairs and
 # reroutes.
-global_route -start_incremental
+route_global -start_incremental
 repair_design
 
 # Setup with scan_en at 0, as after the tree (flow/steps.tcl). Buffer
@@ -113,11 +113,8 @@ foreach net [dict values $nets] {
   }
 }
 puts [format "ECO: %d cells new, resized or moved; %d nets to route again" $cells [dict size $nets]]
-# Resistance-aware, as in the global-route stage (flow/groute.tcl)
-set_case_analysis 0 [get_ports scan_en]
-global_route -end_incremental -resistance_aware -critical_nets_percentage 10 \
-  -congestion_report_file $build/reports/congestion_eco.rpt -verbose
-unset_case_analysis [get_ports scan_en]
+# Resistance-aware, as in the global-route stage (flow/steps.tcl)
+route_global -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt -verbose
 global_connect
 
 # The ECO runs beside sign-off runs, so it takes eight cores; the count is

@@ -1,14 +1,8 @@
 # Finish: fill, final database and the hand-off views
 
 source flow/common.tcl
-source flow/v1_keepout.tcl
 # The Makefile names the stage to start from: eco, or route with ECO=0
 load_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "eco"}] 1
-
-# The V1 blockages of detailed routing (flow/v1_keepout.tcl) are not part
-# of the block's layout or views. A database routed before they existed has
-# none, and removing none is not an error.
-remove_v1_keepouts
 
 # Fill
 # Every row is filled and the taps stay, with fillers of both flavours, since

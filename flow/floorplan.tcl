@@ -13,8 +13,15 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 proc um {value} { return [expr {double($value) / $::dbu}] }
 
-# Outline from the synthesized area
-# The die is a 3:2 rectangle whose core holds cells and macros at 50%.
+# Outline
+# The block's hand-off outline is fixed: 396.90 x 264.60 um, frozen with the
+# RTL (a 3:2 die whose core held the synthesized cells and the SRAMs at 50%
+# when the RTL was frozen). The core margin is eight rows, so both die sides
+# stay on the site grid. The starting utilization is printed for the record.
+set width 396.90
+set height 264.60
+set margin 2.16
+set row 0.27
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -26,15 +33,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.50
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# The core margin is eight rows, so both die sides stay on the site grid.
-set margin 2.16
-set row 0.27
-set height [expr {($margin * 5 + sqrt(pow($margin * 5, 2) - 6 * (4 * $margin * $margin - $core_area))) / 3}]
-set height [expr {2 * $row * ceil($height / (2 * $row))}]
-set width [expr {1.5 * $height}]
 puts [format "Outline: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um, core utilization %.1f%%" \
   $cell_area $macro_area $width $height \
   [expr {100 * ($cell_area + $macro_area) / (($width - 2 * $margin) * ($height - 2 * $margin))}]]

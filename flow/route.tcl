@@ -2,16 +2,10 @@
 
 source flow/common.tcl
 source flow/steps.tcl
-source flow/v1_keepout.tcl
 load_stage groute 1
 
 # The thread count is the Makefile's (eight), so the result repeats and the
 # stage can run beside a sign-off run.
-
-# Signal V1 cuts are kept 33 nm from the grid's V1 arrays (flow/v1_keepout.tcl).
-# The blockages stay in the database for the ECO stage's routing; the
-# finishing stage removes them.
-add_v1_keepouts
 
 # The layers are those of global routing (set_routing_layers in
 # flow/common.tcl); the call is flow/steps.tcl's.

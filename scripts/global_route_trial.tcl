@@ -15,11 +15,9 @@
 # Run p7's two trials on its repair database (runs/p7_rebuild.rst) printed
 # the first three paths; the path count is six now.
 source flow/common.tcl
+source flow/steps.tcl
 load_stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "cts"}] 1
-set_global_routing_layer_adjustment M2 0.4
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5-M7 0.10
+reserve_routing_layers
 set_case_analysis 0 [get_ports scan_en]
 global_route -congestion_iterations 30 {*}$::env(GR_ARGS)
 estimate_parasitics -global_routing
