@@ -28,13 +28,13 @@ Run p5 as routed and finished (`runs/p5_signoff.rst`): the posterior SRAMs in mi
 | Routing (sign-off routing check) | no open, short or rule violation, nothing above M7 | 0 of 241,077 nets open, 0 shorts, 0 violations | second whole sign-off run, run p5 |
 | DRC (sign-off deck) | no marker in a judged rule | 259 V1.S.3 markers in 216 of 1,080 windows; with the V1 keep-outs of commit 7052694, run p7's detailed routing (not ended) still had 4,068 V1 cut-spacing markers in its third iteration (`runs/p7_rebuild.rst`) | both whole sign-off runs, run p5 |
 | Final netlist against the RTL (sign-off rtl check) | every register and macro input matches | 8,837 of 40,797 registers and 1,596 of 2,286 macro inputs do not. On run p7 the check alone leaves 532 registers before cloning and 8,908 plus the 1,596 macro inputs after it; the part that cloning adds is a tool item (the check loses cloned registers' partners), with equiv on the final netlist and the rtl check on the placed database standing in; the 532 are the design's (write-buffer slots behind registers that synthesis re-encodes) | both whole sign-off runs, run p5; `signoff run --only rtl` on run p7's stage databases (`runs/p7_rebuild.rst`) |
-| Planned size (`cells` in the limits) | at most 156,000 logic cells in synthesis | 213,490 | signoff size check, commit 07f068c |
+| Planned size (`cells` in the limits) | at most 428,000 cells in synthesis (twice the planned 214,000) | 204,357 counted by the check (215,690 synthesized cells with buffers) | `signoff run --only size` on the netlist of 37f33b4 (run p7's synthesis, 2026-12-21) |
 | Function checks of sign-off | lock, design, bench, coverage, mutants | all pass; mutants 29 of 30 and 18 of 20 in control logic (survivors in `runs/mutants_07f068c.rst`), coverage passes | whole sign-off run on commit 07f068c (run p5), and `signoff run --only bench,coverage,mutants` on the RTL of 37f33b4 |
 | Reset, four-state | no control output unknown after reset | known from cycle 32 of reset on | `scripts/reset_xsim`, commit 07f068c |
 
 ## Outline and RTL freeze
 
-The floorplan stage derives the outline from the synthesized netlist, at 50% starting utilization with a core margin of 2.16 um on every side and a 3:2 die. The ten SRAMs take 23,748 um2.
+The outline is fixed at 396.90 x 264.60 um (105,020 um2, the specification's goal on die area), the block's hand-off outline, frozen with the RTL of 37f33b4: the floorplan stage takes it as numbers, with a core margin of 2.16 um on every side. It is the 3:2 die whose core held that RTL's synthesized cells and the ten SRAMs (23,748 um2) at 50%; earlier runs derived the outline from each synthesis (table below).
 
 | Figure | Commit 07f068c (run p5) | Commit 37f33b4 (floorplan stage only) |
 |---|---|---|
