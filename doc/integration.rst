@@ -6,7 +6,7 @@ Integration notes
 Physical
 --------
 
-The block is a 3:2 rectangle, wider than tall. Its size follows the synthesized area at 50% starting utilization and is reported by the floorplan stage of each run (see ``runs/``). Signals use M1 to M7 only. M8 and M9 are free for the chip's power grid.
+The block is 396.90 um wide and 264.60 um tall (105,020 um2), a fixed outline with a core margin of 2.16 um on every side. Signals use M1 to M7 only. M8 and M9 are free for the chip's power grid.
 
 ============= ======================================================================================
 Edge          Pins

@@ -170,17 +170,19 @@ The area follows from the registers. The lane groups hold the compressed state o
 Floorplan
 ---------
 
-The die is a 3:2 rectangle whose core holds the synthesized cells and the SRAMs at 50% utilization, with a core margin of eight rows. The floorplan stage derives it from the netlist. Run p2 (64 lanes) gave 399.33 x 266.22 um.
+The die is fixed at 396.90 x 264.60 um (105,020 um2), with a core margin of eight rows. This is the block's hand-off outline, frozen with the RTL of 37f33b4, and the floorplan stage takes it as numbers. It was sized as a 3:2 rectangle whose core holds that RTL's synthesized cells and the SRAMs at 50% utilization, which is how the floorplan stage derived the outline from each netlist until then (run p2 at 64 lanes gave 399.33 x 266.22 um).
 
 The data flow sets the placement. The six posterior SRAMs run along the north edge as three mirrored pairs, MY and R0, with the pins of each pair facing a shared channel of about 30 um. Each channel carries the pair's 1,046 signals south and holds the planes' read registers, rotators and the hold buffers that the SRAM inputs need. The lane array lies directly under the posterior row, in 16 fenced lane groups from west to east, each holding its registers and the logic that feeds only that group. The band ends 8.5 um above the monitor keep-out, so the keep-out neither splits the lanes nor separates them from the posterior row. C0 and C1 are stacked on the east edge at the end of the posterior row, C1 mirrored so that both read ports meet the lane band. D sits in the south-east corner beside the ``dec_*`` pins, and H in the south-west corner with the estimator, below the ``smp_*`` and ``tgt_*`` pins.
 
 The monitor keep-out is a 15 um square centred at 0.4 W and H/3. It is a placement blockage with routing obstructions on M1 to M4, and the rows are cut around it so that no rail or tap cell enters it.
 
-Signals route on M2 to M7 and clocks on M4 to M7. Global routing keeps 40% of M2's tracks and 30% of M3's in reserve, 15% of M4's and 10% of M5 to M7's (15% until run p6's first global route ended with one track of overflow in each of four gcells on M3, M5 and M6). Global routing is resistance-aware for the 10% of nets with the worst functional setup slack, which it keeps on the low-resistance upper layers where congestion allows: on run p7 setup repair at global route then started from -25.6 ps and met setup, where without it the write-data paths into the posterior SRAMs started from -275.3 ps and ended at -167.2 ps. With it run p5's global route ended with no overflow and the first pass of detailed routing left 77,069 violations, against 87,256 on run p3 with 25% on M2 and M3 (the two runs also differ in their trees and repairs). Detailed routing keeps signal V1 cuts 33 nm from the grid's three-cut V1 arrays on the M1 rails, by a V1 blockage over each array grown by 15 nm (``flow/v1_keepout.tcl``): the deck's V1.S.3 asks 30 nm corner to corner between V1 cuts without a 5 nm M2 end-cap, the technology LEF gives the router only 18 nm, and run p5 had 259 such markers. The blockages stay in the database for the ECO stage and are removed by the finishing stage; this has not yet been routed (run p6 is the first). After detailed routing, an ECO stage times the routed database on extracted parasitics, repairs slew and setup by sizing and buffering, puts delay cells on the remaining hold paths only where setup at SS keeps 20 ps, and routes again only the nets whose pins changed and the nets on the pins of changed cells. It has not yet finished on a routed database (run p5 went to sign-off as routed, with ``make finish ECO=0``).
+Signals route on M2 to M7 and clocks on M4 to M7. Global routing keeps 40% of M2's tracks and 30% of M3's in reserve, 15% of M4's and 10% of M5 to M7's (15% until run p6's first global route ended with one track of overflow in each of four gcells on M3, M5 and M6). Global routing is resistance-aware for the 10% of nets with the worst functional setup slack, which it keeps on the low-resistance upper layers where congestion allows: on run p7 setup repair at global route then started from -25.6 ps and met setup, where without it the write-data paths into the posterior SRAMs started from -275.3 ps and ended at -167.2 ps. With it run p5's global route ended with no overflow and the first pass of detailed routing left 77,069 violations, against 87,256 on run p3 with 25% on M2 and M3 (the two runs also differ in their trees and repairs). Detailed routing has no keep-outs of its own. The V1 blockages that run p7 routed with (a 15 nm margin around the grid's V1 arrays, against the deck's V1.S.3 rule of 30 nm corner to corner between V1 cuts without a 5 nm M2 end-cap) left 4,068 V1 cut-spacing violations in its third iteration, so the rule is met in the power grid instead (below). After detailed routing, an ECO stage times the routed database on extracted parasitics, repairs slew and setup by sizing and buffering, puts delay cells on the remaining hold paths only where setup at SS keeps 20 ps, and routes again only the nets whose pins changed and the nets on the pins of changed cells. It has not yet finished on a routed database (run p5 went to sign-off as routed, with ``make finish ECO=0``).
 
 Pins are on M4 on the west and east edges and on M5 on the south edge. On the west edge the clock sits at mid-height and the sample stream, reset and level targets run from the lane band down to the histogram macro. The decoded stream is on the east edge just north of D. The 16 scan-in and scan-out pairs are spread along the south edge, one pair under each sixteenth of the width, with ``scan_en`` in the middle.
 
-The grid has M1 rails, M5 straps of 0.12 um and M6 straps of 0.288 um at a pitch of 5.4 um, and M7 straps of 0.544 um at 10.8 um that are the block's ``VDD`` and ``VSS`` pins. The SRAMs' M4 supply bars are joined by the M5 straps that cross them. The static IR analysis feeds each rail only where the chip's M8 straps, at a pitch of 20 um, cross the M7 pins.
+The power grid has M1 rails with M2 rails over them, joined by V1 cuts every 0.216 um, M5 straps of 0.12 um at a pitch of 10.8 um, M6 straps of 0.288 um at 5.4 um, and M7 straps of 0.544 um at 10.8 um that are the block's ``VDD`` and ``VSS`` pins. The stack down to the rails starts on M2 under each M5 strap. The SRAMs' M4 supply bars are joined by the M5 straps that cross them. The static IR analysis feeds each rail only where the chip's M8 straps, at a pitch of 20 um, cross the M7 pins.
+
+We put M2 rails in because of the deck's V1.S.3 rule. Until run p7 the grid stacked M1 to M5 directly, with three-cut V1 arrays whose M2 pads ended 2 nm past the cuts, and the router, which knows only the 18 nm V1 spacing of the technology LEF, put signal cuts 27 nm from their corners (259 markers on run p5). With an M2 rail of its own net over every rail cut, the router keeps signal M2 and so signal V1 away from the rails by M2 spacing. The wider M5 pitch halves the stacks that block M3 and M4 tracks. On run p7's placed database, OpenROAD's analyze_power_grid at SS (default sources and activity, a comparison only) read 2.71% on ``VDD`` and 2.62% on ``VSS`` for the old grid and 1.91% and 1.84% for this one (``scripts/grid_ir_trial.tcl``).
 
 Fixed latency
 -------------
