@@ -33,8 +33,15 @@ check-floorplan: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/scan.odb
 check-fanout: $(FLOW_BUILD)/clone.odb build/synth/ldpc_slice.v
 	scripts/check_fanout $< --synth build/synth/ldpc_slice.v
 
+# Registers of the mapper and lane stages, from the RTL
+stage-map:
+	python3 scripts/gen_stage_map.py
+
+check-stage-map:
+	python3 scripts/gen_stage_map.py --check
+
 # Stage balance and Vt mix of the routed block
-check-stage-balance: $(FLOW_BUILD)/final.odb
+check-stage-balance: $(FLOW_BUILD)/final.odb check-stage-map
 	scripts/check_stage_balance $<
 
 check-vt-mix: $(FLOW_BUILD)/final.odb
@@ -74,3 +81,4 @@ own-checks: check-reset check-floorplan check-fanout check-stage-balance check-v
 
 .PHONY: ci synth-64 synth-128 synth-timing check-floorplan check-fanout check-stage-balance check-vt-mix check-scan
 .PHONY: check-reset check-bench-128 test-own-checks test-own-checks-placed power-sources own-checks report-clock-tree
+.PHONY: stage-map check-stage-map

@@ -93,13 +93,52 @@ def test_fanout(tmp_path):
 
 
 def test_stage_balance(tmp_path):
-    group = "lane=^u_lane\\."
+    stage_map = CASES / "stage_pair_map.tsv"
     code, output = run(SCRIPTS / "check_stage_balance", place(tmp_path, "stage_unbalanced.v", "stage_pair", route=True),
-                       "--sdc", CASES / "fanout.sdc", "--group", group)
+                       "--sdc", CASES / "fanout.sdc", "--map", stage_map)
     assert code != 0 and "lane s2 below" in output
-    code, output = run(SCRIPTS / "check_stage_balance", place(tmp_path, "stage_balanced.v", "stage_pair", route=True),
-                       "--sdc", CASES / "fanout.sdc", "--group", group)
+    balanced = place(tmp_path, "stage_balanced.v", "stage_pair", route=True)
+    code, output = run(SCRIPTS / "check_stage_balance", balanced, "--sdc", CASES / "fanout.sdc", "--map", stage_map)
     assert code == 0 and "PASS: 2 stages" in output
+
+    stale = tmp_path / "stale_map.tsv"
+    stale.write_text(stage_map.read_text() + "lane\t2\tu_lane.carry_s2\tu_lane.carry_s2_reg\n")
+    code, output = run(SCRIPTS / "check_stage_balance", balanced, "--sdc", CASES / "fanout.sdc", "--map", stale)
+    assert code != 0 and "FAIL: 1 map entries match no register of the database, such as u_lane.carry_s2" in output
+    short = tmp_path / "short_map.tsv"
+    short.write_text("".join(line for line in stage_map.read_text().splitlines(keepends=True) if "sum_s2" not in line))
+    code, output = run(SCRIPTS / "check_stage_balance", balanced, "--sdc", CASES / "fanout.sdc", "--map", short)
+    assert code != 0 and "FAIL: 1 registers of the mapped units are not in the map, such as u_lane.sum_s2_reg" in output
+
+
+def test_stage_map_generator(tmp_path):
+    stage_map = tmp_path / "stage_map.tsv"
+    code, output = run("python3", SCRIPTS / "gen_stage_map.py", "--module-file", CASES / "stage_map_reset_buffer.sv",
+                       "--output", stage_map)
+    assert code != 0 and not stage_map.exists()
+    assert "cannot derive the stage of u_mapper.u_reset.g_leaf[*].leaf (" in output and "stage_map_reset_buffer.sv:19)" in output
+
+    code, output = run("python3", SCRIPTS / "gen_stage_map.py", "--output", stage_map)
+    assert code == 0 and stage_map.exists(), output
+    rows = {tuple(line.split("\t")) for line in stage_map.read_text().splitlines()[2:]}
+    lane = "u_decoder.g_group[*].u_pass1.g_lane[*].u_lane."
+    assert ("pass1", "4", lane + "state_s4", lane + "new_state[*]_reg") in rows
+    assert ("pass1", "3", lane + "q_s3", lane + "negative_reg") in rows
+    assert ("mapper", "3", "u_mapper.valid_s3", "map_valid_reg") in rows
+    assert ("mapper", "copy", "u_mapper.u_reset.g_leaf[*].leaf", "u_mapper.u_reset.g_leaf[*].leaf_reg") in rows
+    assert ("pass1", "input", "u_decoder.g_group[*].u_pass1.posterior", "u_decoder.g_group[*].u_pass1.posterior[*]_reg") in rows
+    assert {(family, stage) for family, stage, _, _ in rows if stage.isdigit()} == {
+        ("mapper", "1"), ("mapper", "2"), ("mapper", "3"), ("pass1", "2"), ("pass1", "3"), ("pass1", "4"),
+        ("pass2", "2"), ("pass2", "3"), ("pass2", "4")}
+
+
+def test_stage_map_committed(tmp_path):
+    code, output = run("python3", SCRIPTS / "gen_stage_map.py", "--check")
+    assert code == 0 and "PASS: " in output and "stage_map.tsv is the map of the RTL" in output
+    edited = tmp_path / "stage_map.tsv"
+    edited.write_text((SCRIPTS / "stage_map.tsv").read_text().replace("\tmap_valid_reg\n", "\tmap_ready_reg\n"))
+    code, output = run("python3", SCRIPTS / "gen_stage_map.py", "--check", "--output", edited)
+    assert code != 0 and "differs from the map of the RTL" in output
 
 
 def test_clock_tree(tmp_path):
