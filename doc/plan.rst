@@ -149,6 +149,27 @@ The sweep reads and clears the 32 rows of one context from bin 127 down, one row
 
 The derivation evaluates the formulas above on one sequential radix-4 Booth multiplier with a 48-bit wide operand, an 18-bit short operand and an addend, nine cycles a product, followed by a shift stage and a rounding and clamping stage. A level takes about 120 cycles and the coefficients of one mapper context about 195. The means are therefore ready about 1,210 cycles after the extractor's last held bit and the set about 780 cycles later. At 64 lanes that puts the means about 7,050 cycles after the window's last beat, within the 9,000 that the interface states.
 
+SRAM enables
+------------
+
+Every SRAM wrapper drives its macro's chip enable with the OR of the wrapper's read and write enables, and holds it low while ``scan_en`` is 1. A macro is therefore enabled in exactly the cycles in which it is read or written, and never while it is idle. The schedule fixes the accesses of each decoded codeword, and with them the enabled cycles:
+
+========== ======= ==========================================================================================
+Macro      Enabled Accesses
+========== ======= ==========================================================================================
+P0 to P4   3,300   the reads and writes of the decode listed under "Decoder schedule", between edge 2 and
+                   ``DECODE_CYCLES`` after the edge that samples ``decode_start``
+P5         3,369   the same, and then the 69 sign reads of the extraction, one every four cycles
+C0         1,746   1,080 reads and 666 writes of sign and state rows, within the decode
+C1         1,737   1,074 reads and 663 writes, as for C0
+H          270     a read and a write for each of the 135 held samples, one sample every four cycles
+D          456     228 rows written by the extractor, and 228 read by the output scheduler, one every eight bytes
+========== ======= ==========================================================================================
+
+Three more kinds of access depend on the traffic rather than on the decode. The six posterior macros are enabled once for every channel column written into the loading rows, which is 69 times for each codeword received whole, and a dropped codeword adds the columns that were written before its drop. H is enabled for 512 cycles in the sweep at the end of each window (256 rows, each read and cleared), and for 256 cycles while it clears after a reset. We measured these counts on every bench run at 64 lanes, and those of the table, the sweep and the clearing also on every run at 128 lanes, where they are the same.
+
+The bench checks these rules in every run of ``tests/run_bench.sh``. A checker bound into the slice (``tb/ldpc_sram_enable_check.sv``) fails the run at the first cycle in which a macro is enabled with neither a read nor a write, or is read or written without its enable, and at every decode whose count differs from the table. In a posterior macro it counts only the rows of the codeword in decode, because the loading writes go to the other rows. A reset discards the counts in progress. Sign-off's bench may not reach inside the design, so the checker runs only in ``tests/run_bench.sh``, which CI runs beside the tests.
+
 Clocking, reset and test
 ------------------------
 

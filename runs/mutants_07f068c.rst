@@ -18,4 +18,6 @@ Survivor 98 (exponent register of the count loaded on every cycle)
 Survivor 102 (chip enable of P3 stuck at 1)
     With ``scan_en`` at 0 the macro also reads while idle. Writes are unchanged, and the read-data register loads only on the edge after a requested read, so only power changes. The one visible difference is an access with ``scan_en`` at 1, which the interface excludes in functional operation, so no port outcome is specified for it.
 
+    The plan now states when each macro is enabled ("SRAM enables"), and the checker that ``tests/run_bench.sh`` binds into the slice fails every run with this mutant applied: ``P3 is enabled with neither a read nor a write`` in the first cycle, and ``P3 was enabled in 5931 cycles for the decode started at edge 2281, expected 3300`` in run ``workload``, and a like error at every later decode. Sign-off's bench may not reach inside the design, so the survivor stays for sign-off's mutant check.
+
 Not run: a sign-off mutant run after this analysis, since no bench file changed.

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Builds the top-level testbench with Verilator and runs each run of design.json's bench
+# Builds the top-level testbench with Verilator, with the SRAM enable check bound in, and runs each run of design.json's bench
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -11,6 +11,9 @@ bench_top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench
 bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+
+# Sign-off's bench may not reach inside the design, so the bound check is added here only
+checks="tb/ldpc_sram_enable_check.sv"
 
 # Macro models sit outside the design's file list
 models=""
@@ -24,7 +27,7 @@ done
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique -Irtl \
   --top-module "$bench_top" --Mdir "$folder/obj" -o bench \
-  $models ${SLICE_FILES:-$files} $bench_files > "$folder/build.log" 2>&1 \
+  $models ${SLICE_FILES:-$files} $bench_files $checks > "$folder/build.log" 2>&1 \
   || { grep -m 5 '%Error' "$folder/build.log"; echo "bench build failed, see $folder/build.log"; exit 1; }
 
 passed=0

@@ -55,7 +55,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests and the project's own check tests (CI runs it through `.ci/run`) |
-| `bash tests/run_bench.sh` | the top-level bench, all runs, in Verilator |
+| `bash tests/run_bench.sh` | the top-level bench, all runs, in Verilator, with the SRAM enable checker bound into the slice |
 | `make synth`, `make floorplan`, `make place`, `make tree`, `make cts`, `make groute`, `make route`, `make eco`, `make finish` | the flow, one checkpoint database a stage under `build/flow/`, eight threads |
 | `make report-clock-tree`, `make check-fanout`, `make check-floorplan` | the project's own reports and checks on the flow's databases |
 | `make signoff` | the whole sign-off run and the project's own checks |
