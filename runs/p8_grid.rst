@@ -1,0 +1,49 @@
+Run p8: the grid with M2 rails, on the fixed outline
+====================================================
+
+Run p8 is the RTL of 37f33b4 (the synthesized netlist of run p7, unchanged) rebuilt from the floorplan with commit a3bc04a: the fixed outline of 396.90 x 264.60 um, a power grid with M2 rails over the M1 rails and M5 straps at 10.8 um, no V1 keep-outs in detailed routing, the global-route call and layer reserves shared from ``flow/steps.tcl``, and setup repaired to a 40 ps margin at global route. It ran with eight threads in ``build/flow`` from 21:42 UTC.
+
+Why the grid changed
+--------------------
+
+Run p7's detailed routing, the first with V1 blockages around the grid's V1 arrays, kept 4,068 V1 cut-spacing violations in its third iteration while every other kind fell, and run p3 without the blockages had none (``p7_rebuild.rst``). The blockages hide the deck's rule from the router instead of showing it the real shapes. With M2 rails over the M1 rails, as the platform's own grid has, every rail cut lies under a wire of its own net on M2, and the router keeps signal M2, and with it signal V1, off the rails by M2 spacing.
+
+The rails' V1 cuts are spaced 0.216 um (``-cut_pitch``), since filled rails would hold 7.9 million cuts (count on the power-grid database of a trial). The stacks from M2 to M5 stand under each M5 strap, and the M5 pitch went from 5.4 to 10.8 um, which halves those stacks. ``scripts/grid_ir_trial.tcl`` rebuilt the grid on run p7's placed database and read OpenROAD's analyze_power_grid at SS with its default sources and activity (a comparison between grids, not the sign-off figure):
+
+=============================================== ============ ============
+Grid                                            VDD drop     VSS drop
+=============================================== ============ ============
+run p7: M1 rails, M5 at 5.4 um                  2.71%        2.62%
+M2 rails, V1 filled, M5 at 5.4 um               1.21%        1.09%
+M2 rails, V1 filled, M5 at 8.1 um               1.31%        1.32%
+M2 rails, V1 filled, M5 at 10.8 um              1.56%        1.41%
+M2 rails, V1 every 0.216 um, M5 at 8.1 um       1.56%        1.34%
+M2 rails, V1 every 0.216 um, M5 at 10.8 um      1.91%        1.84%
+=============================================== ============ ============
+
+The last row is the grid of run p8. Sign-off's ir check read 1.91% and 1.88% on run p5's grid, which the first row's analysis reads as 2.71% and 2.62%, so the new grid is expected well inside the 3% limit. Sign-off's figure for it is not yet measured.
+
+Stages
+------
+
+============== ========================================================= ==========================================
+Stage          Run p8                                                    Run p7
+============== ========================================================= ==========================================
+floorplan      396.900 x 264.600 um, 49.9% (fixed)                       396.900 x 264.600 um, 49.9% (derived)
+placement      WNS -0.5 ps, 54,556 um2                                   +1.6 ps, 54,545 um2
+cloning        WNS -2.0 ps, 54,763 um2, 510 clones                       -0.7 ps, 54,750 um2, 510 clones
+tree           54,763 -> 57,096 um2                                      57,069 um2
+repair         setup -142.5 -> -4.1 ps (4 ends), hold patch 3,041 ends   setup -0.7 ps, hold patch 3,741 ends
+               to 0 in 8 rounds (4,667 delay cells), 57,356 um2          to 3 (4,359 cells), 57,268 um2
+============== ========================================================= ==========================================
+
+The placement differs slightly from run p7's although the netlist and outline are the same, since the placer sees the new grid's M2 rails.
+
+Global route
+------------
+
+The M2 rails take 17% of M2's derated tracks (1,549,238 against run p7's 1,877,197); M3 and M4 gained about 2% from the fewer stacks. The first global route ended with no overflow after its extra iterations (17 min 32 s, against run p7's 27 min 23 s; usage 39.8% on M2, 38.7% on M3, 39.7% on M4, 23.0% on M5, 28.1% on M6, 10.0% on M7; wire length 2,783,479 um). Electrical repair put 441 buffers on 273 nets. Setup repair with ``scan_en`` at 0 and the new 40 ps margin started from -23.0 ps on 642 ends (worst at an estimator ``held_bin`` register) and ended at +32.3 ps, with 9 ends left inside the margin and none failing (687 cells resized, 669 of them to SLVT, 19 buffers). The hold patch took 217 ends under 5 ps to none in three rounds (233 delay cells). The stage report after the last incremental route (wire length 2,788,998 um) reads hold +2.9 ps, a design area of 57,477 um2 and SLVT at 0.7% of 237,790 cells.
+
+Its 23 pins over the slew limit are all scan-enable pins of the write buffer's split clock gates, up to 1,076.8 ps (run p7: 31 pins, up to 466.9 ps). One buffered branch of ``scan_en`` (``place39572``, a BUFx10 at (177, 247) um) drives 19 gate copies from x = 152 to 271 um along the posterior row with 71 fF of wire, and the far pins see 1,066 ps. The split gates of one write-buffer group stand far apart, and the net that feeds them was rerouted after electrical repair. The ECO stage starts with electrical repair on extracted parasitics; a designed ``scan_en`` tree is not yet built.
+
+Detailed routing started at 23:16 UTC.
