@@ -47,3 +47,20 @@ The M2 rails take 17% of M2's derated tracks (1,549,238 against run p7's 1,877,1
 Its 23 pins over the slew limit are all scan-enable pins of the write buffer's split clock gates, up to 1,076.8 ps (run p7: 31 pins, up to 466.9 ps). One buffered branch of ``scan_en`` (``place39572``, a BUFx10 at (177, 247) um) drives 19 gate copies from x = 152 to 271 um along the posterior row with 71 fF of wire, and the far pins see 1,066 ps. The split gates of one write-buffer group stand far apart, and the net that feeds them was rerouted after electrical repair. The ECO stage starts with electrical repair on extracted parasitics; a designed ``scan_en`` tree is not yet built.
 
 Detailed routing started at 23:16 UTC.
+
+Detailed routing
+----------------
+
+Pin access took about 15 minutes. The first iteration (23 min 16 s, 24.8 GB at the peak) left 76,479 violations, with no V1 cut-spacing marker, against run p7's 85,051 with 6,151 of them in its first iteration:
+
+======================== ========================== ==========================
+First iteration          Run p8 (M2 rails)          Run p7 (V1 keep-outs)
+======================== ========================== ==========================
+violations               76,479                     85,051
+V1 cut spacing           0                          6,151
+M2 end-of-line keep-out  17,118                     17,013
+M3 metal spacing         1,229                      2,272
+M6 shorts                5,153                      5,342
+wire length              2,359,526 um               2,355,447 um
+M2 wire length           221,041 um                 264,107 um
+======================== ========================== ==========================
