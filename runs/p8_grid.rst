@@ -64,3 +64,5 @@ M6 shorts                5,153                      5,342
 wire length              2,359,526 um               2,355,447 um
 M2 wire length           221,041 um                 264,107 um
 ======================== ========================== ==========================
+
+The second iteration (23 min 25 s) brought the count to 9,576 (run p7: 14,134 with 4,428 V1 cut-spacing markers; run p5: 10,756), with no V1 marker of any kind: 2,709 M2 end-of-line keep-out, 1,245 M2 rechecks, 768 M3 rechecks, 539 M3 metal spacing and 255 M6 shorts are the largest groups, and 85 M1 metal-spacing markers remain (253 in the first iteration).
