@@ -9,7 +9,7 @@ export FLOW_BUILD ?= build/flow
 # Placement and routing depend on the thread count, so it is pinned.
 export THREADS := 8
 FLOW := $(FLOW_BUILD)
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
 OPENROAD := openroad -no_init -exit
 KLAYOUT := klayout -zz
 CORNERS := slow typical fast
@@ -124,13 +124,25 @@ $(FLOW)/ldpc_slice_%.lib: $(FLOW)/views.sha
 finish: $(FLOW)/final.gds $(CORNERS:%=$(FLOW)/ldpc_slice_%.lib)
 
 # Hand-off
-HANDOFF_FILES := final.gds final.lef final.v final.spef final.def clones.txt scan_chains.txt \
-  $(CORNERS:%=ldpc_slice_%.lib)
+# The folder is filled beside the old one and replaces it only when complete.
+# A database from elsewhere is finished and handed off with
+# make handoff FLOW_BUILD=X HANDOFF=Y FINISH_FROM=S -o X/S.odb, where X/S.sha
+# holds its hash: -o makes make take X/S.odb as it is and build nothing before it.
+HANDOFF_SDC := flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/ldpc_slice.sdc
 
 handoff: finish
-	@mkdir -p $(HANDOFF)
-	cp $(HANDOFF_FILES:%=$(FLOW)/%) $(HANDOFF)/
-	cp flow/constraints/*.sdc $(HANDOFF)/
+	rm -rf $(HANDOFF).new
+	mkdir -p $(HANDOFF).new
+	cp $(FLOW)/final.gds $(HANDOFF).new/ldpc_slice.gds
+	cp $(FLOW)/final.lef $(HANDOFF).new/ldpc_slice.lef
+	cp $(FLOW)/final.v $(HANDOFF).new/ldpc_slice.v
+	cp $(FLOW)/final.def $(HANDOFF).new/ldpc_slice.def
+	cp $(FLOW)/final.spef $(HANDOFF).new/ldpc_slice.spef
+	cp $(CORNERS:%=$(FLOW)/ldpc_slice_%.lib) $(FLOW)/clones.txt $(HANDOFF_SDC) $(HANDOFF).new/
+	python3 scripts/scan_chains.py $(FLOW)/final.v --output $(HANDOFF).new/scan_chains.txt
+	scripts/handoff_manifest $(HANDOFF).new --build $(FLOW)
+	rm -rf $(HANDOFF)
+	mv $(HANDOFF).new $(HANDOFF)
 
 # Layout picture of a stage's existing database: make picture STAGE=clone
 STAGE ?= final

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``ldpc_slice`` is delivered as a hard block: GDS, a LEF abstract, Liberty views at the SS, TT and FF corners (``ldpc_slice_slow.lib``, ``ldpc_slice_typical.lib`` and ``ldpc_slice_fast.lib``), the final netlist, DEF, SPEF, the clone list, the scan chain list and the SDC of each mode. ``make handoff`` writes them to ``build/handoff/``. The receive path instantiates sixteen copies, one per slice of the 49.7664 Gb/s stream. Ports, packets and registers are specified in "Interface of ldpc_slice", and these notes give what the chip needs around them.
+``ldpc_slice`` is delivered as a hard block: GDS, a LEF abstract, Liberty views at the SS, TT and FF corners (``ldpc_slice_slow.lib``, ``ldpc_slice_typical.lib`` and ``ldpc_slice_fast.lib``), the final netlist, DEF, SPEF, the clone list, the scan chain list and the SDC of each mode. ``make handoff`` writes them to ``build/handoff/`` with ``manifest.txt``, which gives each file's sha256, the commit and state of the checkout, and the flow build that the files came from. One SPEF serves all three corners, because the kit has a single set of extraction rules. The receive path instantiates sixteen copies, one per slice of the 49.7664 Gb/s stream. Ports, packets and registers are specified in "Interface of ldpc_slice", and these notes give what the chip needs around them.
 
 The block is not signed off. The only finished layout is run p5's, which predates the fixed outline and the present power grid. The layout with the fixed outline (run p7) has been built through global route and not yet routed to the end. What is still open is listed under "Status".
 
@@ -107,6 +107,8 @@ An input delay is the part of the cycle that the chip may use before the pin, an
 
 ``flow/constraints/ldpc_slice.sdc`` takes the mean arrival from the sign-off command's ``/opt/signoff/sdc.tcl`` (``at_mean_arrival``). A chip flow without that file must replace it by a clock latency of the mean above.
 
+The Liberty views are written by ``write_timing_model`` from the final database, in one session for each corner, with the block's SDC less its driving cells, so the chip's own drivers count at every input and at ``clk``. Note that a view carries no derates, and that each output has one clock-to-output delay, the latest. A hold check at a block output therefore reads higher on the view than on the flat layout, by the spread between the output's earliest and latest path, so the chip must allow for it at the outputs that it times for hold. ``make check-views`` holds the LEF to the GDS and the netlist, and each view's port arcs to the port slacks of the database timed in the same way.
+
 Traffic rules
 -------------
 
@@ -139,9 +141,9 @@ A reset discards the codeword being received, the decode, the output in progress
 Scan
 ----
 
-Every flop is a muxed scan flop, stitched into 16 chains in the layout. The chains exist only in the netlist, since in the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. The chain order is in ``scan_chains.txt`` of the hand-off. On run p5's final netlist the chains held 40,616 scan flops, 2,538 or 2,539 to a chain, and ``scripts/scan_shift_sim`` shifted a pattern through all 16 intact.
+Every flop is a muxed scan flop, stitched into 16 chains in the layout. The chains exist only in the netlist, since in the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. ``scan_chains.txt`` of the hand-off is traced from the final netlist by ``scripts/scan_chains.py`` and lists each chain's flops in shift order, with its count of inverters and whether it is inverting. On run p5's final netlist the chains held 40,616 scan flops, 2,538 or 2,539 to a chain, and ``scripts/scan_shift_sim`` shifted a pattern through all 16 intact.
 
-The scan flops of ASAP7 have only an inverting output, so a chain inverts once at every flop, and a bit leaves ``scan_out`` inverted when its chain holds an odd number of flops and inverters. ``scripts/scan_shift_sim`` traces each chain of a netlist, reports it as inverting or upright and checks the shift against that. The run records do not keep the per-chain lines, so the pattern tool must take each chain's inversion from the hand-off netlist in the same way.
+The scan flops of ASAP7 have only an inverting output, so a chain inverts once at every flop, and a bit leaves ``scan_out`` inverted when its chain holds an odd number of flops and inverters. ``scripts/scan_shift_sim`` traces each chain of a netlist in the same way, reports it as inverting or upright and checks the shift against that. The pattern tool takes each chain's inversion from ``scan_chains.txt``.
 
 ``scan_en`` selects shift. It must be held at 0 in functional operation, and the sign-off modes hold it by case analysis (0 in ``func``, 1 in ``shift`` at 200 MHz). While it is 1 every clock gate is open and every SRAM's chip enable is held low, so the SRAMs are neither read nor written during shift. A change of ``scan_en`` is timed in neither sign-off mode. Its tree to about 40,000 scan flops does not settle within 888 ps (run p7's stage report, which times it at that period, misses by 518.6 ps on paths from ``scan_en`` to clock gates), so a capture cycle at the functional period is not supported. The margin at the shift period has not been measured.
 

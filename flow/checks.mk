@@ -73,12 +73,31 @@ test-own-checks:
 test-own-checks-placed: $(FLOW_BUILD)/floorplan.odb
 	python3 -m pytest -q tests/own_checks -m placed
 
+# Hand-off views against each other and against the final database
+HANDOFF ?= build/handoff
+
+check-pins: handoff
+	scripts/check_pins $(HANDOFF)/ldpc_slice.lef $(HANDOFF)/ldpc_slice.gds $(HANDOFF)/ldpc_slice.v
+
+# Port slacks of the final database, one corner a session like the views
+$(CHECKS)/views/slacks_%.tsv: $(FLOW_BUILD)/final.odb scripts/port_slacks.tcl $(SDC)
+	@mkdir -p $(@D)
+	CORNERS=$* PORT_SLACKS=$@ openroad -no_init -exit scripts/port_slacks.tcl > $(@D)/slacks_$*.log 2>&1 || { tail -20 $(@D)/slacks_$*.log; exit 1; }
+
+port-slacks: $(CORNERS:%=$(CHECKS)/views/slacks_%.tsv)
+
+check-port-views: handoff port-slacks
+	scripts/check_port_views --sdc $(SDC) $(foreach corner,$(CORNERS),--view $(corner)=$(HANDOFF)/ldpc_slice_$(corner).lib --slacks $(CHECKS)/views/slacks_$(corner).tsv)
+
+check-views: check-pins check-port-views
+
 # Supply feed points for the IR analysis, where the chip's M8 straps cross the block's M7 pins
 power-sources: $(FLOW_BUILD)/pdn.odb
 	scripts/power_sources $< signoff/ldpc_slice.sources.toml
 
-own-checks: check-reset check-floorplan check-fanout check-stage-balance check-vt-mix check-scan check-bench-128
+own-checks: check-reset check-floorplan check-fanout check-stage-balance check-vt-mix check-scan check-bench-128 check-views
 
 .PHONY: ci synth-64 synth-128 synth-timing check-floorplan check-fanout check-stage-balance check-vt-mix check-scan
 .PHONY: check-reset check-bench-128 test-own-checks test-own-checks-placed power-sources own-checks report-clock-tree
 .PHONY: stage-map check-stage-map
+.PHONY: check-pins port-slacks check-port-views check-views

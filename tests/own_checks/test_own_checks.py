@@ -171,3 +171,69 @@ def test_floorplan(tmp_path):
     assert "MISS macro u_output.u_d.u_macro: R90, pins off the vertical edges" in output
     assert "MISS keep-out routing: no obstruction on M3" in output
     assert "MISS pin sides: 1 ports wrong, such as dec_valid (not on the east)" in output
+
+
+def pin_gds(path, moved=None):
+    """A GDS of the pin pair as the GDS step writes pins: shape and label on each layer's pin and label types."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.dbu = 0.00025
+    top = layout.create_cell("pin_pair")
+    units = round(1 / layout.dbu)
+    top.shapes(layout.layer(235, 0)).insert(db.Box(0, 0, 20 * units, 10 * units))
+    labelled = set()
+    for name, layer, corners in (("clk", 40, (0, 5.004, 0.192, 5.028)), ("d[0]", 40, (0, 3.084, 0.192, 3.108)),
+                                 ("q", 50, (9.984, 0, 10.008, 0.192)), ("VDD", 70, (4.0, 0, 4.544, 10)),
+                                 ("VDD", 70, (14.0, 0, 14.544, 10))):
+        box = db.Box(*(round(value * units) for value in corners))
+        if name == moved:
+            box = box.moved(round(0.048 * units), 0)
+        top.shapes(layout.layer(layer, 251)).insert(box)
+        if name not in labelled:
+            top.shapes(layout.layer(layer, 2)).insert(db.Text(name, db.Trans(box.center())))
+            labelled.add(name)
+    layout.write(str(path))
+    return path
+
+
+def test_pins(tmp_path):
+    lef, netlist = CASES / "pins_case.lef", CASES / "pins_case.v"
+    code, output = run(SCRIPTS / "check_pins", lef, pin_gds(tmp_path / "moved.gds", moved="q"), netlist)
+    assert code != 0 and "MISS q: no M5 pin shape at (9.984, 0.0) (10.008, 0.192) in the GDS" in output
+    assert "MISS q: no label of that name over any of its shapes in the GDS" in output
+    good = pin_gds(tmp_path / "good.gds")
+    extra = tmp_path / "extra_port.v"
+    extra.write_text(netlist.read_text().replace("(clk, d, q);", "(clk, d, q, scan_out);")
+                     .replace("  output q;\n", "  output q;\n  output scan_out;\n"))
+    code, output = run(SCRIPTS / "check_pins", lef, good, extra)
+    assert code != 0 and "MISS scan_out: netlist port without a LEF pin" in output
+    code, output = run(SCRIPTS / "check_pins", lef, good, netlist)
+    assert code == 0 and "PASS: 4 pins, 5 shapes" in output
+
+
+def test_port_views(tmp_path):
+    view, slacks, sdc = CASES / "port_views_case.lib", CASES / "port_views_slacks.tsv", CASES / "port_views.sdc"
+    shifted = tmp_path / "shifted.tsv"
+    shifted.write_text(slacks.read_text().replace("d\tslow\tsetup\t569.00", "d\tslow\tsetup\t545.00"))
+    code, output = run(SCRIPTS / "check_port_views", "--view", f"slow={view}", "--slacks", shifted, "--sdc", sdc)
+    assert code != 0 and "MISS slow d setup: the view gives a slack of 570.0 ps, the database 545.0 ps (+25.0" in output
+    unknown = tmp_path / "transition.sdc"
+    unknown.write_text(sdc.read_text() + "set_input_transition 20 [get_ports d]\n")
+    code, output = run(SCRIPTS / "check_port_views", "--view", f"slow={view}", "--slacks", slacks, "--sdc", unknown)
+    assert code != 0 and "set_input_transition is a command whose effect on port timing this check does not model" in output
+    code, output = run(SCRIPTS / "check_port_views", "--view", f"slow={view}", "--slacks", slacks, "--sdc", sdc)
+    assert code == 0 and "PASS: 4 arcs at slow" in output
+
+
+def test_scan_chain_list(tmp_path):
+    listed = tmp_path / "chains.txt"
+    broken = tmp_path / "broken.v"
+    broken.write_text((CASES / "scan_chains_good.v").read_text().replace(".SI(a1_b)", ".SI(d)"))
+    code, output = run("python3", SCRIPTS / "scan_chains.py", broken, "--chains", "2", "--output", listed)
+    assert code != 0 and "FAIL: chain 0 stops after 2 flops" in output and not listed.exists()
+    code, output = run("python3", SCRIPTS / "scan_chains.py", CASES / "scan_chains_good.v", "--chains", "2", "--output", listed)
+    assert code == 0 and "DONE: 2 chains, 6 scan flops" in output
+    text = listed.read_text()
+    assert "chain 0 scan_in[0] scan_out[0] 3 flops 0 inverters inverting\n  a0\n  u_unit.g_lane[3].a1_reg\n  a2\n" in text
+    assert "chain 1 scan_in[1] scan_out[1] 3 flops 1 inverters upright\n" in text
