@@ -66,3 +66,18 @@ M2 wire length           221,041 um                 264,107 um
 ======================== ========================== ==========================
 
 The second iteration (23 min 25 s) brought the count to 9,576 (run p7: 14,134 with 4,428 V1 cut-spacing markers; run p5: 10,756), with no V1 marker of any kind: 2,709 M2 end-of-line keep-out, 1,245 M2 rechecks, 768 M3 rechecks, 539 M3 metal spacing and 255 M6 shorts are the largest groups, and 85 M1 metal-spacing markers remain (253 in the first iteration).
+
+The later iterations left 7,162, 681, 417, 347, 329, 316, 306 and 279 violations, and the stage ended at 00:56 UTC with 266 (1 h 24 min of routing after 12 min 54 s of pin access, 25.1 GB at the peak; wire length 2,354,504 um; no antenna violation). None is on V1 or M2. All but one lie in a strip 1.5 um wide along the pin edge of ``u_p3`` (x = 192.1 to 193.6 um, y = 180 to 235 um), where the SRAM's write-data and address pins face the channel between ``u_p2`` and ``u_p3``: 127 shorts, 45 end-of-line keep-out and 11 spacing markers on M6, 19 cut-spacing markers on V5, and 5 shorts on M4, one of them against the macro's own obstruction. The other pin edges of the posterior row (``u_p1``, ``u_p5``) have none. Run p5, on the old grid with fourteen threads, had ended with none in its eighth iteration.
+
+============ ============== ==============
+Iteration    Violations     Time
+============ ============== ==============
+1            76,479         23 min 16 s
+2            9,576          23 min 25 s
+3            7,162          15 min 44 s
+4            681            6 min 50 s
+5 to 10      417 to 279     1 to 3 min each
+end          266
+============ ============== ==============
+
+The ECO stage and, beside it, a finishing of the layout as routed in a folder of its own (for the sign-off drc check alone, to judge the grid) started at 00:58 UTC.
