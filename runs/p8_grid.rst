@@ -81,3 +81,16 @@ end          266
 ============ ============== ==============
 
 The ECO stage and, beside it, a finishing of the layout as routed in a folder of its own (for the sign-off drc check alone, to judge the grid) started at 00:58 UTC.
+
+Sign-off drc on the layout as routed
+------------------------------------
+
+To judge the grid, the routed database went through the finishing stage as it was, without the ECO stage, in a folder of its own (``FLOW_BUILD=/var/cache/etretat-ldpc/p8_asrouted FINISH_FROM=route``, four threads, 8 min; the GDS 1 min), and then through ``signoff run signoff/ldpc_slice.toml --only drc -D flow=FOLDER -j 4 --out FOLDER/out_drc`` (34 min). The check ran the deck's 258 rules on 216 of the 1,080 windows, found the GDS and the database alike (wires, vias, pins and cells), and reported no V1.S.3 marker, against 259 on run p5. It failed on four rules, all at the pin edge of ``u_p3`` where detailed routing had left its violations::
+
+    fail rule/M5.S.2: 4 of 'Min. vertical spacing between M5 : 40nm' at (192.06, 196.72) ...
+    fail rule/M6.S.2: 2 of 'Min. horizontal spacing between M6 : 40nm' at (192.37, 204.37) ...
+    fail rule/V5.S.1-2-3: 9 of 'Min. spacing between V5 : 33nm' at (192.32, 204.37) ...
+    fail rule/V6.S.1-2-3: 2 of 'Min. spacing between V6 : 45nm' at (192.85, 203.50) ...
+    note: 156526 markers lie in 14 rules that stock blocks break too, and are not judged
+
+So the grid with M2 rails removes the V1.S.3 markers, and what is left of drc is the router's unfinished corner at ``u_p3``. A picture of the as-routed GDS there (x = 188 to 198 um, y = 198 to 205 um) shows M6 and M7 filled over the macro next to its pin edge: the resistance-aware global route had put 53% of M6's derated tracks in use after its incremental passes (28% after the first pass), and the write-data nets of ``u_p3``, among the most critical, come down from M6 to the M4 pins within about a micrometre of the edge.
