@@ -94,3 +94,10 @@ To judge the grid, the routed database went through the finishing stage as it wa
     note: 156526 markers lie in 14 rules that stock blocks break too, and are not judged
 
 So the grid with M2 rails removes the V1.S.3 markers, and what is left of drc is the router's unfinished corner at ``u_p3``. A picture of the as-routed GDS there (x = 188 to 198 um, y = 198 to 205 um) shows M6 and M7 filled over the macro next to its pin edge: the resistance-aware global route had put 53% of M6's derated tracks in use after its incremental passes (28% after the first pass), and the write-data nets of ``u_p3``, among the most critical, come down from M6 to the M4 pins within about a micrometre of the edge.
+
+ECO stage
+---------
+
+The ECO stage (``make eco``, eight threads) started from the routed database at 00:58 UTC. On extracted parasitics it read setup -38.5 ps at SS with ``scan_en`` at 0 (36 ends, worst at a pass-2 posterior register of lane group 0) against +32.3 ps at global route, so routing cost about 71 ps, near run p5's 78 ps; the 40 ps margin covered about half of it. Hold read -9.4 ps (TNS -0.49 ns). Electrical repair put 85 buffers on 143 nets with slew violations, setup repair ended at +1.0 ps with no failing end (39 cells resized, 6 buffers), and the hold patch took 1,093 ends under 5 ps to one in four rounds (846 delay cells, the last end at +0.1 ps). Legalization moved only the 976 new or resized cells, and 1,594 nets lost their wires.
+
+Its detailed route then failed. Pin access took 16 min, and the first iteration ended after 17 min with 9,150,172 violations at 35.6 GB, then the router printed 46,203 ``Error2: bp.y() >= ep.y()`` lines and stopped in post-processing with ``[ERROR DRT-0206] checkConnectivity error``, first on the output of a hold cell of the global-route stage (``groute_hold_2_1346``). No ECO database was written. The stage's restart covers only DRT-1231, and this is a different stop, so its cause is not yet known; one difference from the stage as last tried on run p5 is that its first incremental global route is now resistance-aware (``route_global -start_incremental``, commit a3bc04a). The layout that the sign-off checks below judge is therefore the one as routed.
