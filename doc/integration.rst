@@ -3,7 +3,7 @@ Integration notes
 
 ``ldpc_slice`` is delivered as a hard block: GDS, a LEF abstract, Liberty views at the SS, TT and FF corners (``ldpc_slice_slow.lib``, ``ldpc_slice_typical.lib`` and ``ldpc_slice_fast.lib``), the final netlist, DEF, SPEF, the clone list, the scan chain list and the SDC of each mode. ``make handoff`` writes them to ``build/handoff/`` with ``manifest.txt``, which gives each file's sha256, the commit and state of the checkout, and the flow build that the files came from. One SPEF serves all three corners, because the kit has a single set of extraction rules. The receive path instantiates sixteen copies, one per slice of the 49.7664 Gb/s stream. Ports, packets and registers are specified in "Interface of ldpc_slice", and these notes give what the chip needs around them.
 
-The block is not signed off. The only finished layout is run p5's, which predates the fixed outline and the present power grid. The layout with the fixed outline (run p7) has been built through global route and not yet routed to the end. What is still open is listed under "Status".
+The block is not signed off. Run p8 is the first layout with the fixed outline and the present power grid that has been routed, and it has been finished as routed, without the ECO stage, for the checks quoted below. The only layout taken through a whole sign-off run is run p5's, which predates both. What is still open is listed under "Status".
 
 Physical
 --------
@@ -57,7 +57,7 @@ M6    straps of 0.288 um, pitch 5.4 um                                 to M5 and
 M7    straps of 0.544 um, pitch 10.8 um, the full height of the block  the block's ``VDD`` and ``VSS`` pins
 ===== ================================================================ ==========================================================
 
-We put in the M2 rails and the 10.8 um M5 pitch after run p7 (commit a3bc04a), to keep signal V1 cuts off the grid's via arrays (the DRC item under "Status"). No run has yet been routed or signed off on this grid. Runs p5 and p7 used the earlier grid of M1 rails and M5 straps at 5.4 um.
+We put in the M2 rails and the 10.8 um M5 pitch after run p7 (commit a3bc04a), to keep signal V1 cuts off the grid's via arrays. On run p8, routed on this grid, sign-off's drc check found no V1.S.3 marker, where run p5 on the earlier grid of M1 rails and M5 straps at 5.4 um had 259.
 
 Supply pins and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -76,17 +76,17 @@ Clock and port budgets
 
 ``clk`` is the only functional clock, at 888 ps, with 27 ps of setup uncertainty and 10 ps of hold uncertainty in the block's SDC. Setup is timed at SS (0.63 V, 100 C) with 5% OCV, and hold at FF as well. The shift mode runs the same clock at 5.0 ns.
 
-Every port register is on the ungated clock, and port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip must therefore balance its clock to the distributor, the framer and the FFE against the block's insertion delay. We measured that delay with ``scripts/report_clock_tree`` on run p7's global-route database, with estimated parasitics:
+Every port register is on the ungated clock, and port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip must therefore balance its clock to the distributor, the framer and the FFE against the block's insertion delay. We measured that delay with ``scripts/report_clock_tree`` on run p8's routed database, with parasitics extracted from its wires:
 
-======== ============================== ===========
-Corner   Registers, earliest to latest  Mean
-======== ============================== ===========
-SS       483.0 to 598.3 ps              547.7 ps
-TT       364.4 to 452.9 ps              412.9 ps
-FF       296.0 to 373.3 ps              336.2 ps
-======== ============================== ===========
+======== ============================== =========== ===========
+Corner   Registers, earliest to latest  Mean        Skew
+======== ============================== =========== ===========
+SS       332.2 to 422.7 ps              376.2 ps    90.5 ps
+TT       247.7 to 315.2 ps              280.4 ps    67.5 ps
+FF       199.8 to 254.3 ps              226.3 ps    54.5 ps
+======== ============================== =========== ===========
 
-These figures are from run p7 at global route. The final figures come with the Liberty views of the signed-off layout. On run p5, sign-off's clocks check found the port registers within its bound of the mean at every corner.
+These figures are from run p8 as routed, without the ECO stage. The final figures come with the Liberty views of the signed-off layout. On run p5, sign-off's clocks check found the port registers within its bound of the mean at every corner.
 
 Budgets in the functional mode, all counted from that mean:
 
@@ -103,7 +103,7 @@ Ports                                                    Input delay       Outpu
 ``scan_out``                                                               200 / 0 ps        4 fF
 ======================================================== ================= ================= ===============================
 
-An input delay is the part of the cycle that the chip may use before the pin, and an output delay is the part that the chip needs after it. For example, at SS on run p7 a sample must reach the ``smp_*`` pins within 547.7 + 360 = 907.7 ps of the edge at ``clk``. A minimum of 0 means that the chip's data must not change before the clock reaches the block's registers. ``clk`` is also driven by ``BUFx4_ASAP7_75t_L``. In the shift mode every port has 1,000 ps, a fifth of the period, with the same drivers and loads.
+An input delay is the part of the cycle that the chip may use before the pin, and an output delay is the part that the chip needs after it. For example, at SS on run p8 a sample must reach the ``smp_*`` pins within 376.2 + 360 = 736.2 ps of the edge at ``clk``. A minimum of 0 means that the chip's data must not change before the clock reaches the block's registers. ``clk`` is also driven by ``BUFx4_ASAP7_75t_L``. In the shift mode every port has 1,000 ps, a fifth of the period, with the same drivers and loads.
 
 ``flow/constraints/ldpc_slice.sdc`` takes the mean arrival from the sign-off command's ``/opt/signoff/sdc.tcl`` (``at_mean_arrival``). A chip flow without that file must replace it by a clock latency of the mean above.
 

@@ -101,3 +101,28 @@ ECO stage
 The ECO stage (``make eco``, eight threads) started from the routed database at 00:58 UTC. On extracted parasitics it read setup -38.5 ps at SS with ``scan_en`` at 0 (36 ends, worst at a pass-2 posterior register of lane group 0) against +32.3 ps at global route, so routing cost about 71 ps, near run p5's 78 ps; the 40 ps margin covered about half of it. Hold read -9.4 ps (TNS -0.49 ns). Electrical repair put 85 buffers on 143 nets with slew violations, setup repair ended at +1.0 ps with no failing end (39 cells resized, 6 buffers), and the hold patch took 1,093 ends under 5 ps to one in four rounds (846 delay cells, the last end at +0.1 ps). Legalization moved only the 976 new or resized cells, and 1,594 nets lost their wires.
 
 Its detailed route then failed. Pin access took 16 min, and the first iteration ended after 17 min with 9,150,172 violations at 35.6 GB, then the router printed 46,203 ``Error2: bp.y() >= ep.y()`` lines and stopped in post-processing with ``[ERROR DRT-0206] checkConnectivity error``, first on the output of a hold cell of the global-route stage (``groute_hold_2_1346``). No ECO database was written. The stage's restart covers only DRT-1231, and this is a different stop, so its cause is not yet known; one difference from the stage as last tried on run p5 is that its first incremental global route is now resistance-aware (``route_global -start_incremental``, commit a3bc04a). The layout that the sign-off checks below judge is therefore the one as routed.
+
+The rtl check with registers listed as retimed
+----------------------------------------------
+
+Before cloning the rtl check leaves 532 registers (``p7_rebuild.rst``). ``signoff help logic`` names ``[[retimed]]`` for registers that synthesis moved, whose loads then rest on random runs. A trial listed the write buffer's ``spill``, ``head``, ``hold_mask``, ``wrap_mask`` and ``hold_llr`` there (with a reason, in an uncommitted copy of the configuration) and ran the check alone on run p8's floorplan database (17 min 37 s). It left 294 of 40,900 registers: 256 ``buffer_data`` bits, 28 bits of the estimator's ``shifted`` and 2 of ``product`` that the earlier run had matched, and rotator 0's eight pass-1 ``block_shift`` bits, which no listed register reaches. The entry was not kept, since it does not describe the case (the random runs do not settle the slots behind it) and it moved estimator registers into the misses. The 532 stay a design item.
+
+Own checks on the layout as routed
+----------------------------------
+
+=============================== ================================================================================
+Check                           Result
+=============================== ================================================================================
+``check_floorplan``             pass: 396.90 x 264.60 um at 49.9%, keep-out, pin sides, macro orientations,
+                                16 chains of 2,534 or 2,535 flops (40,552 scan flops)
+``check_fanout`` (cloning)      pass: 41,062 registers drive at most 24 loads, 510 clones
+``check_vt_mix``                pass: SLVT 0.73% of 228,745 cells
+``check_stage_balance``         fail: pass 2 s3 slowest at 912.6 ps; pass 1 s2 706.1, pass 1 s4 718.5 and
+                                pass 2 s4 654.1 ps below the 735.0 ps floor (map of every mapper and lane register)
+``report_clock_tree``, SS       registers 332.2 to 422.7 ps, mean 376.2, skew 90.5 ps; clock-gate branches
+                                -43.8 to +46.5 ps from the mean; SRAMs -26.7 to +5.3 ps; worst slew 25.7 ps
+``report_clock_tree``, TT       247.7 to 315.2 ps, mean 280.4, skew 67.5 ps; worst slew 17.7 ps
+``report_clock_tree``, FF       199.8 to 254.3 ps, mean 226.3, skew 54.5 ps; worst slew 13.6 ps
+=============================== ================================================================================
+
+The clock figures are on parasitics extracted from the routed wires; the earlier placement estimates (run p7 at global route: 483.0 to 598.3 ps at SS, skew 115.4 ps) used the M5 wire model for every clock wire and read about 150 ps longer. A tree stage with latency balancing was tried on run p8's cloning database and is kept on the branch ``tree-balance`` for the next build: on placement estimates the register skew fell from 112.5 to 44.9 ps at SS, 81.6 to 35.9 ps at TT and 65.0 to 40.6 ps at FF, with 523 buffers added and a worst clock slew of 39.0 ps at TT.

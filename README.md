@@ -2,11 +2,11 @@
 
 `ldpc_slice` is one downstream LDPC decoder slice of a 50G-PON ONU receiver, implemented as a flat ASAP7 block at 1.125 GHz (888 ps) with ten SRAM macros. It maps FFE samples to 4-bit channel LLRs with a context-dependent quadratic, decodes each 17,280-bit codeword of the LDPC(17280, 14592) code with four iterations of layered offset min-sum on 64 check-node lanes, and sends the information bits out at a fixed latency. An estimator refits the mapper coefficients from the decoded traffic and sends level targets back to the FFE.
 
-The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The last whole sign-off run (run p5's layout, second run, `runs/p5_signoff.rst`) completed with SIGNOFF FAIL on three pending rows that had nothing left under them; with the list as it now stands its verdict is OPEN, on size, rtl, drc, slack, clocks and electrical. The current layout, run p7 (the RTL of 37f33b4, `runs/p7_rebuild.rst`), meets setup at global route with `scan_en` at 0 (+1.1 ps after repair, no endpoint failing) and hold (+4.5 ps), with no overflow; it has not yet been detail-routed to the end, finished or signed off, so the figures below are still run p5's.
+The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The last whole sign-off run (run p5's layout, second run, `runs/p5_signoff.rst`) completed with SIGNOFF FAIL on three pending rows that had nothing left under them; with the list as it now stands its verdict is OPEN. The current layout is run p8 (`runs/p8_grid.rst`): the RTL of 37f33b4 on the fixed outline with the power grid of commit a3bc04a (M2 rails over the M1 rails), detail-routed to 266 router violations, all at one SRAM pin edge. Sign-off's drc check on it as routed finds no V1.S.3 marker (run p5: 259). Its ECO stage repaired setup and hold on extracted parasitics but stopped in detailed routing (DRT-0206), so the figures of run p8 below are of the layout as routed, without the ECO stage, from `--only` checks, not from a whole sign-off run.
 
-![Layout of run p5, finished](runs/layout_p5_final.png)
+![Layout of run p8, as routed](runs/layout_p8_routed.png)
 
-Run p5 as routed and finished (`runs/p5_signoff.rst`): the posterior SRAMs in mirrored pairs along the north edge with their channels, the check-state SRAMs on the east edge, the decoded-bit and histogram SRAMs in the south corners, the eight lane groups in columns under the posterior row, registers in red, and the monitor keep-out at 40% of the width and a third of the height. Wires and fill are not drawn. The first whole sign-off run was made on this layout, without the ECO stage.
+Run p8 as routed and finished without the ECO stage (`runs/p8_grid.rst`): the posterior SRAMs in mirrored pairs along the north edge with their channels, the check-state SRAMs on the east edge, the decoded-bit and histogram SRAMs in the south corners, the eight lane groups in columns under the posterior row, registers in red, and the monitor keep-out at 40% of the width and a third of the height. Wires and fill are not drawn.
 
 ## Targets and measured results
 
@@ -19,14 +19,14 @@ Run p5 as routed and finished (`runs/p5_signoff.rst`): the posterior SRAMs in mi
 | Clock, setup at SS with OCV | 888 ps, slack 0 or more | -290.9 ps, 192 ends, TNS -5.89 ns (TT -156.6 ps, FF -64.6 ps); the worst path runs from rotator 4's window copy to a lane output register of that rotator across the SRAM row | sign-off slack check, run p5 without the ECO stage, `runs/p5_signoff.rst` |
 | Hold at FF | slack 0 or more | -7.1 ps at FF (51 ends, TNS -0.10 ns), -12.0 ps at SS from `scan_in[5]` | sign-off slack check, run p5 |
 | Scan shift through every chain | every chain shifts | 16 chains, 40,616 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the final netlist of run p5 |
-| Clock tree (own report, SS) | no limit of its own | registers 489.5 to 593.4 ps, skew 103.9 ps, worst clock slew 52.2 ps; SRAMs 56.8 ps before to 20.7 ps after the register mean | `scripts/report_clock_tree`, run p5 |
-| Stage balance after routing | within 20% | missed: slowest stage 911.1 ps (pass 1 s3), mapper s3 663.3, pass 1 s2 633.3 and pass 2 s2 515.9 ps below the 733.5 ps floor; the RTL change of merge 37f33b4 answers it and has been built through global route (run p7), not yet routed | `scripts/check_stage_balance` on the final database of run p5 |
-| Fanout after placement | at most 24 loads | 40,616 registers within 24, 508 clones | `scripts/check_fanout` on run p2 |
-| SLVT share | at most 25% of cells | 0.63% of 238,819 cells | `scripts/check_vt_mix` on the final database of run p5 |
+| Clock tree (own report) | no limit of its own | run p8 as routed, extracted: registers 332.2 to 422.7 ps at SS (skew 90.5 ps), TT skew 67.5 ps, FF 54.5 ps, worst clock slew 25.7 ps; SRAMs 26.7 ps before to 5.3 ps after the register mean at SS. A tree stage with latency balancing (branch `tree-balance`, not yet built into a layout) read 44.9 ps of skew at SS on placement estimates, against 112.5 ps for the stage as it is | `scripts/report_clock_tree` on run p8's routed database; trial on run p8's cloning database |
+| Stage balance after routing | within 20% | missed: slowest stage 912.6 ps (pass 2 s3); pass 1 s2 706.1, pass 1 s4 718.5 and pass 2 s4 654.1 ps are below the 735.0 ps floor. The check now counts every mapper and lane register from a map generated from the RTL (pass 1 s4, 3,584 registers, was not counted before) | `scripts/check_stage_balance` on run p8 as routed, without the ECO stage |
+| Fanout after placement | at most 24 loads | 41,062 registers within 24, 510 clones | `scripts/check_fanout` on run p8's cloning database |
+| SLVT share | at most 25% of cells | 0.73% of 228,745 cells | `scripts/check_vt_mix` on run p8 as routed, without the ECO stage |
 | Static IR drop | at most 3% per rail | VDD 1.91%, VSS 1.88%, fed at the 481 points where the chip's M8 straps cross the M7 pins; SRAMs at the specification's power, so an estimate | sign-off ir check, run p5 |
-| Floorplan | 3:2 at 50%, keep-out, pin sides, orientations, chains, layers | 399.33 x 266.22 um at 50.0%, all met | `scripts/check_floorplan` on run p2 |
-| Routing (sign-off routing check) | no open, short or rule violation, nothing above M7 | 0 of 241,077 nets open, 0 shorts, 0 violations | second whole sign-off run, run p5 |
-| DRC (sign-off deck) | no marker in a judged rule | 259 V1.S.3 markers in 216 of 1,080 windows; with the V1 keep-outs of commit 7052694, run p7's detailed routing (not ended) still had 4,068 V1 cut-spacing markers in its third iteration (`runs/p7_rebuild.rst`) | both whole sign-off runs, run p5 |
+| Floorplan | 3:2 at 50%, keep-out, pin sides, orientations, chains, layers | 396.90 x 264.60 um (fixed) at 49.9%, all met; 16 chains of 2,534 or 2,535 flops | `scripts/check_floorplan` on run p8 |
+| Routing (sign-off routing check) | no open, short or rule violation, nothing above M7 | run p5: 0 of 241,077 nets open, 0 shorts, 0 violations. Run p8's detailed routing ended with 266 violations of its own (127 of them M6 shorts at `u_p3`); the check was not run on it | second whole sign-off run, run p5; run p8's route stage |
+| DRC (sign-off deck) | no marker in a judged rule | run p8 as routed: no V1.S.3 marker; 17 markers in four rules (M5.S.2, M6.S.2, V5.S.1-2-3, V6.S.1-2-3), all at the pin edge of `u_p3` where routing left its violations. Run p5: 259 V1.S.3 markers | `signoff run --only drc` on run p8 as routed (216 of 1,080 windows); both whole sign-off runs, run p5 |
 | Final netlist against the RTL (sign-off rtl check) | every register and macro input matches | 8,837 of 40,797 registers and 1,596 of 2,286 macro inputs do not. On run p7 the check alone leaves 532 registers before cloning and 8,908 plus the 1,596 macro inputs after it; the part that cloning adds is a tool item (the check loses cloned registers' partners), with equiv on the final netlist and the rtl check on the placed database standing in; the 532 are the design's (write-buffer slots behind registers that synthesis re-encodes) | both whole sign-off runs, run p5; `signoff run --only rtl` on run p7's stage databases (`runs/p7_rebuild.rst`) |
 | Planned size (`cells` in the limits) | at most 428,000 cells in synthesis (twice the planned 214,000) | 204,357 counted by the check (215,690 synthesized cells with buffers) | `signoff run --only size` on the netlist of 37f33b4 (run p7's synthesis, 2026-12-21) |
 | Function checks of sign-off | lock, design, bench, coverage, mutants | all pass; mutants 29 of 30 and 18 of 20 in control logic (survivors in `runs/mutants_07f068c.rst`), coverage passes | whole sign-off run on commit 07f068c (run p5), and `signoff run --only bench,coverage,mutants` on the RTL of 37f33b4 |
