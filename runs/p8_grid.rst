@@ -105,7 +105,7 @@ Its detailed route then failed. Pin access took 16 min, and the first iteration 
 The rtl check with registers listed as retimed
 ----------------------------------------------
 
-Before cloning the rtl check leaves 532 registers (``p7_rebuild.rst``). ``signoff help logic`` names ``[[retimed]]`` for registers that synthesis moved, whose loads then rest on random runs. A trial listed the write buffer's ``spill``, ``head``, ``hold_mask``, ``wrap_mask`` and ``hold_llr`` there (with a reason, in an uncommitted copy of the configuration) and ran the check alone on run p8's floorplan database (17 min 37 s). It left 294 of 40,900 registers: 256 ``buffer_data`` bits, 28 bits of the estimator's ``shifted`` and 2 of ``product`` that the earlier run had matched, and rotator 0's eight pass-1 ``block_shift`` bits, which no listed register reaches. The entry was not kept, since it does not describe the case (the random runs do not settle the slots behind it) and it moved estimator registers into the misses. The 532 stay a design item.
+Before cloning the rtl check leaves 532 registers (``p7_rebuild.rst``). ``signoff help logic`` names ``[[retimed]]`` for registers that synthesis moved, whose loads then rest on random runs. A trial listed the write buffer's ``spill``, ``head``, ``hold_mask``, ``wrap_mask`` and ``hold_llr`` there (with a reason, in an uncommitted copy of the configuration) and ran the check alone on run p8's floorplan database (17 min 37 s). It left 294 of 40,900 registers: 256 ``buffer_data`` bits, 28 bits of the estimator's ``shifted`` and 2 of ``product`` that the earlier run had matched, and rotator 0's eight pass-1 ``block_shift`` bits, which no listed register reaches. The entry was not kept: half of the write-buffer slot bits behind the listed registers still failed, and estimator registers that had matched before now failed. The 532 stay a design item.
 
 Own checks on the layout as routed
 ----------------------------------
