@@ -16,8 +16,8 @@ Run p8 as routed and finished without the ECO stage (`runs/p8_grid.rst`): the po
 | Codeword latency (last beat to first byte) | at most 6,200 cycles, identical | 5,610, spread 0 | signoff bench, run `workload`, commit 07f068c |
 | Mapper latency (port to write buffer) | at most 9 cycles | 4 | latency monitor in the RTL, signoff bench, commit 07f068c |
 | Sustained run at 128 lanes | 6,000 interval, fixed latency | 6,000, latency 4,536, spread 0 | `tests/run_bench_128.sh`, commit 3501b49 |
-| Clock, setup at SS with OCV | 888 ps, slack 0 or more | -290.9 ps, 192 ends, TNS -5.89 ns (TT -156.6 ps, FF -64.6 ps); the worst path runs from rotator 4's window copy to a lane output register of that rotator across the SRAM row | sign-off slack check, run p5 without the ECO stage, `runs/p5_signoff.rst` |
-| Hold at FF | slack 0 or more | -7.1 ps at FF (51 ends, TNS -0.10 ns), -12.0 ps at SS from `scan_in[5]` | sign-off slack check, run p5 |
+| Clock, setup at SS with OCV | 888 ps, slack 0 or more | run p8 as routed: -38.5 ps, 37 ends, TNS -0.59 ns (TT and FF met); the worst path runs from rotator 4's window copy to a pass-2 posterior register of lane group 0. Run p5 (last whole run): -290.9 ps | `signoff run --only slack` on run p8 as routed, without the ECO stage; run p5, `runs/p5_signoff.rst` |
+| Hold at FF | slack 0 or more | run p8 as routed: -9.4 ps at FF (236 ends, TNS -0.49 ns), -9.2 ps at SS and -6.3 ps at TT from `scan_in[3]`; run p5: -7.1 ps at FF, -12.0 ps at SS | `signoff run --only slack` on run p8 as routed; run p5 |
 | Scan shift through every chain | every chain shifts | 16 chains, 40,616 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the final netlist of run p5 |
 | Clock tree (own report) | no limit of its own | run p8 as routed, extracted: registers 332.2 to 422.7 ps at SS (skew 90.5 ps), TT skew 67.5 ps, FF 54.5 ps, worst clock slew 25.7 ps; SRAMs 26.7 ps before to 5.3 ps after the register mean at SS. A tree stage with latency balancing (branch `tree-balance`, not yet built into a layout) read 44.9 ps of skew at SS on placement estimates, against 112.5 ps for the stage as it is | `scripts/report_clock_tree` on run p8's routed database; trial on run p8's cloning database |
 | Stage balance after routing | within 20% | missed: slowest stage 912.6 ps (pass 2 s3); pass 1 s2 706.1, pass 1 s4 718.5 and pass 2 s4 654.1 ps are below the 735.0 ps floor. The check now counts every mapper and lane register from a map generated from the RTL (pass 1 s4, 3,584 registers, was not counted before) | `scripts/check_stage_balance` on run p8 as routed, without the ECO stage |
