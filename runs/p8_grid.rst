@@ -126,3 +126,20 @@ Check                           Result
 =============================== ================================================================================
 
 The clock figures are on parasitics extracted from the routed wires; the earlier placement estimates (run p7 at global route: 483.0 to 598.3 ps at SS, skew 115.4 ps) used the M5 wire model for every clock wire and read about 150 ps longer. A tree stage with latency balancing was tried on run p8's cloning database and is kept on the branch ``tree-balance`` for the next build: on placement estimates the register skew fell from 112.5 to 44.9 ps at SS, 81.6 to 35.9 ps at TT and 65.0 to 40.6 ps at FF, with 523 buffers added and a worst clock slew of 39.0 ps at TT.
+
+Sign-off timing on the layout as routed
+---------------------------------------
+
+``signoff run signoff/ldpc_slice.toml --only ir,slack,clocks,electrical -D flow=FOLDER -j 6 --out FOLDER/out_timing`` on the same finished database (slack and electrical after 52 min):
+
+================ ============================================================================ ===========================
+Item             Run p8 as routed, without the ECO stage                                      Run p5 (whole run)
+================ ============================================================================ ===========================
+setup, SS        -38.5 ps, 37 of 85,375 ends, TNS -0.59 ns                                    -290.9 ps, 192 ends
+setup, TT / FF   met (+130.6 ps at TT, +220.4 ps at FF)                                       -156.6 / -64.6 ps
+hold, FF         -9.4 ps, 236 ends, TNS -0.49 ns                                              -7.1 ps, 51 ends
+hold, SS / TT    -9.2 / -6.3 ps, one end (``scan_in[3]`` into a ``tgt_mean`` scan input)      -12.0 ps at SS
+slew, SS/TT/FF   271 / 105 / 80 pins over 320 ps, worst 1,135 ps                              417 / 203 / 174 pins
+================ ============================================================================ ===========================
+
+Sign-off's setup figure at SS equals what the ECO stage read on its own extraction (-38.5 ps on the same end), so the stage's repair started from the right place. The worst slews are the write buffer's split clock gates on one ``scan_en`` branch (see Global route).
