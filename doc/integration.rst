@@ -152,23 +152,25 @@ On run p5, ``scan_in[5]`` missed hold at SS by 12.0 ps at a lane register's scan
 Status
 ------
 
-The block is not signed off. The second whole sign-off run on run p5's layout ended with SIGNOFF FAIL on three pending rows that had nothing left under them, and with today's pending list its verdict is OPEN. Run p7 meets setup (+1.1 ps) and hold (+4.5 ps) at global route with ``scan_en`` at 0, but it has not been detail-routed to the end, finished or signed off. The only finished views are run p5's, and they do not have the fixed outline. Each item still open, and what it means for the chip:
+The block is not signed off. The second whole sign-off run on run p5's layout ended with SIGNOFF FAIL on three pending rows that had nothing left under them, and with today's pending list its verdict is OPEN. Run p8, on the fixed outline and the present grid, has been routed and judged as routed by single sign-off checks. Its ECO stage did not finish, so it has no repaired layout and no views have been handed off from it. Each item still open, and what it means for the chip:
 
 ========================== ==========================================================================================
 Item                       What it means for the chip
 ========================== ==========================================================================================
-``ldpc_slice:slack``       Run p5 misses setup inside the block by 290.9 ps at SS and hold by 7.1 ps at FF, and
-                           ``scan_in[5]`` misses hold at SS by 12.0 ps, so its views cannot close the chip at 888 ps.
-                           Run p7 meets setup and hold at global route but is not yet routed.
-``ldpc_slice:drc``         Run p5's GDS has 259 V1.S.3 markers at the power rails, which a chip DRC run will flag. The
-                           present grid is meant to remove them and has not yet been routed.
-``ldpc_slice:electrical``  Run p5 has 417 pins over the 320 ps slew limit at SS (worst 1,076 ps), on the long wires of
-                           the worst setup path, so its timing is not final there either.
+``ldpc_slice:slack``       Run p8 as routed misses setup inside the block by 38.5 ps at SS (37 ends) and hold by
+                           9.4 ps at FF, and ``scan_in[3]`` misses hold at SS by 9.2 ps, so its views cannot close
+                           the chip at 888 ps yet. The ECO stage repaired both on extracted parasitics but did not
+                           finish routing.
+``ldpc_slice:drc``         Run p8 as routed has no V1.S.3 marker, but 17 markers in four spacing rules on M5, M6, V5
+                           and V6 at one SRAM pin edge, where detailed routing left its own violations. A chip DRC
+                           run would flag them.
+``ldpc_slice:electrical``  Run p8 as routed has 271 pins over the 320 ps slew limit at SS (worst 1,135 ps on
+                           clock-gate scan-enable pins), so its timing is not final there either.
 ``ldpc_slice:clocks``      On run p5 one internal register's clock pin sees 75.7 ps of slew at TT against 60 ps.
                            Nothing changes at the ports.
 ``ldpc_slice:rtl``         Sign-off's comparison of the final netlist with the RTL does not close, mostly because the
                            check loses cloned registers. The final netlist is proven equal to the synthesized one and
                            passes the bench, so the netlist, not the RTL, is the model for gate-level work.
-``stage_balance``          The specification's stage balance inside the block is missed on run p5. It has no effect at
-                           the ports, and the RTL change that answers it is in run p7, which is not yet routed.
+``stage_balance``          The specification's stage balance inside the block is missed on run p8 as routed (three
+                           stages more than 20% of the period below the slowest). It has no effect at the ports.
 ========================== ==========================================================================================
