@@ -18,12 +18,13 @@ Run p8 as routed and finished without the ECO stage (`runs/p8_grid.rst`): the po
 | Sustained run at 128 lanes | 6,000 interval, fixed latency | 6,000, latency 4,536, spread 0 | `tests/run_bench_128.sh`, commit 3501b49 |
 | Clock, setup at SS with OCV | 888 ps, slack 0 or more | run p8 as routed: -38.5 ps, 37 ends, TNS -0.59 ns (TT and FF met); the worst path runs from rotator 4's window copy to a pass-2 posterior register of lane group 0. Run p5 (last whole run): -290.9 ps | `signoff run --only slack` on run p8 as routed, without the ECO stage; run p5, `runs/p5_signoff.rst` |
 | Hold at FF | slack 0 or more | run p8 as routed: -9.4 ps at FF (236 ends, TNS -0.49 ns), -9.2 ps at SS and -6.3 ps at TT from `scan_in[3]`; run p5: -7.1 ps at FF, -12.0 ps at SS | `signoff run --only slack` on run p8 as routed; run p5 |
+| Slew (sign-off electrical) | 320 ps at every pin | run p8 as routed: 271 pins over at SS, 105 at TT, 80 at FF, worst 1,135 ps at the write buffer's clock-gate scan-enable pins; run p5: 417 / 203 / 174 | `signoff run --only electrical` on run p8 as routed; run p5 |
 | Scan shift through every chain | every chain shifts | 16 chains, 40,616 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the final netlist of run p5 |
 | Clock tree (own report) | no limit of its own | run p8 as routed, extracted: registers 332.2 to 422.7 ps at SS (skew 90.5 ps), TT skew 67.5 ps, FF 54.5 ps, worst clock slew 25.7 ps; SRAMs 26.7 ps before to 5.3 ps after the register mean at SS. A tree stage with latency balancing (branch `tree-balance`, not yet built into a layout) read 44.9 ps of skew at SS on placement estimates, against 112.5 ps for the stage as it is | `scripts/report_clock_tree` on run p8's routed database; trial on run p8's cloning database |
 | Stage balance after routing | within 20% | missed: slowest stage 912.6 ps (pass 2 s3); pass 1 s2 706.1, pass 1 s4 718.5 and pass 2 s4 654.1 ps are below the 735.0 ps floor. The check now counts every mapper and lane register from a map generated from the RTL (pass 1 s4, 3,584 registers, was not counted before) | `scripts/check_stage_balance` on run p8 as routed, without the ECO stage |
 | Fanout after placement | at most 24 loads | 41,062 registers within 24, 510 clones | `scripts/check_fanout` on run p8's cloning database |
 | SLVT share | at most 25% of cells | 0.73% of 228,745 cells | `scripts/check_vt_mix` on run p8 as routed, without the ECO stage |
-| Static IR drop | at most 3% per rail | VDD 1.91%, VSS 1.88%, fed at the 481 points where the chip's M8 straps cross the M7 pins; SRAMs at the specification's power, so an estimate | sign-off ir check, run p5 |
+| Static IR drop | at most 3% per rail | run p8 (grid with M2 rails, M5 at 10.8 um): VDD 2.23% in the ir check's VDD analysis; the check had not ended at the time of writing, so VSS and its verdict are not recorded. Run p5 (old grid): VDD 1.91%, VSS 1.88%. Both fed at the 481 points where the chip's M8 straps cross the M7 pins, SRAMs at the specification's power, so an estimate | `signoff run --only ir` on run p8 as routed (log of its VDD analysis); sign-off ir check, run p5 |
 | Floorplan | 3:2 at 50%, keep-out, pin sides, orientations, chains, layers | 396.90 x 264.60 um (fixed) at 49.9%, all met; 16 chains of 2,534 or 2,535 flops | `scripts/check_floorplan` on run p8 |
 | Routing (sign-off routing check) | no open, short or rule violation, nothing above M7 | run p5: 0 of 241,077 nets open, 0 shorts, 0 violations. Run p8's detailed routing ended with 266 violations of its own (127 of them M6 shorts at `u_p3`); the check was not run on it | second whole sign-off run, run p5; run p8's route stage |
 | DRC (sign-off deck) | no marker in a judged rule | run p8 as routed: no V1.S.3 marker; 17 markers in four rules (M5.S.2, M6.S.2, V5.S.1-2-3, V6.S.1-2-3), all at the pin edge of `u_p3` where routing left its violations. Run p5: 259 V1.S.3 markers | `signoff run --only drc` on run p8 as routed (216 of 1,080 windows); both whole sign-off runs, run p5 |
