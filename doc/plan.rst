@@ -203,7 +203,7 @@ Pins are on M4 on the west and east edges and on M5 on the south edge. On the we
 
 The power grid has M1 rails with M2 rails over them, joined by V1 cuts every 0.216 um, M5 straps of 0.12 um at a pitch of 10.8 um, M6 straps of 0.288 um at 5.4 um, and M7 straps of 0.544 um at 10.8 um that are the block's ``VDD`` and ``VSS`` pins. The stack down to the rails starts on M2 under each M5 strap. The SRAMs' M4 supply bars are joined by the M5 straps that cross them. The static IR analysis feeds each rail only where the chip's M8 straps, at a pitch of 20 um, cross the M7 pins.
 
-We put M2 rails in because of the deck's V1.S.3 rule. Until run p7 the grid stacked M1 to M5 directly, with three-cut V1 arrays whose M2 pads ended 2 nm past the cuts, and the router, which knows only the 18 nm V1 spacing of the technology LEF, put signal cuts 27 nm from their corners (259 markers on run p5). With an M2 rail of its own net over every rail cut, the router keeps signal M2 and so signal V1 away from the rails by M2 spacing. The wider M5 pitch halves the stacks that block M3 and M4 tracks. On run p7's placed database, OpenROAD's analyze_power_grid at SS (default sources and activity, a comparison only) read 2.71% on ``VDD`` and 2.62% on ``VSS`` for the old grid and 1.91% and 1.84% for this one (``scripts/grid_ir_trial.tcl``).
+We put M2 rails in because of the deck's V1.S.3 rule. Until run p7 the grid stacked M1 to M5 directly, with three-cut V1 arrays whose M2 pads ended 2 nm past the cuts, and the router, which knows only the 18 nm V1 spacing of the technology LEF, put signal cuts 27 nm from their corners (259 markers on run p5). With an M2 rail of its own net over every rail cut, the router keeps signal M2 and so signal V1 away from the rails by M2 spacing. The wider M5 pitch halves the stacks that block M3 and M4 tracks. On run p7's placed database, OpenROAD's analyze_power_grid at SS (default sources and activity, a comparison only) read 2.71% on ``VDD`` and 2.62% on ``VSS`` for the old grid and 1.91% and 1.84% for this one (``scripts/grid_ir_trial.tcl``). Sign-off's ir check, fed only at the chip's M8 crossings, read 2.23% on ``VDD`` for this grid on run p8, against 1.91% for the old grid on run p5, so the wider M5 pitch costs drop there, still inside the 3% limit.
 
 Fixed latency
 -------------
