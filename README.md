@@ -59,6 +59,8 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `bash tests/run_bench.sh` | the top-level bench, all runs, in Verilator, with the SRAM enable checker bound into the slice |
 | `make synth`, `make floorplan`, `make place`, `make tree`, `make cts`, `make groute`, `make route`, `make eco`, `make finish` | the flow, one checkpoint database a stage under `build/flow/`, eight threads |
 | `make report-clock-tree`, `make check-fanout`, `make check-floorplan` | the project's own reports and checks on the flow's databases |
+| `make handoff`, `make check-views` | the hand-off views with their manifest, and the checks of the LEF against the GDS and netlist and of the Liberty views against the database's port slacks |
+| `make check-stage-balance`, `make stage-map` | stage balance of the routed block from the register map, and the map regenerated from the RTL |
 | `make signoff` | the whole sign-off run and the project's own checks |
 
 ## Layout of the repository
