@@ -110,14 +110,14 @@ clock_tree_synthesis \
 # buffers down the tree as the registers beside it. A leaf that drives
 # clock gates is one gate and its branch short of the registers: on run p3
 # the macros hung on such leaves were clocked up to 75 ps before the
-# register mean at SS. Long wires to the copies are buffered again, and
+# register mean at SS. Long wires to the copies were buffered again, and
 # those buffers clocked the SRAMs 2.0 to 56.6 ps after the register mean
 # (run p4), which left hold misses of up to 25.8 ps at the posterior SRAMs'
-# write data after repair. The copy is therefore driven from one level
-# higher, the input of the leaf's own driver where that is a buffer, and
-# the wire buffers take that level's place. A copy placed beside its leaf
-# instead left the arrivals as they were and raised the SRAM clock slew
-# from 27 to 84 ps at SS.
+# write data after repair. Where the leaf's own driver is a buffer, the copy
+# is therefore driven through a copy of that driver, placed beside it, so
+# that the macro sees the same two levels as the registers. A copy placed
+# beside its leaf instead left the arrivals as they were and raised the SRAM
+# clock slew from 27 to 84 ps at SS.
 proc leaf_buffers {net} {
   set leaves {}
   foreach iterm [$net getITerms] {
@@ -161,7 +161,13 @@ foreach entry $macro_clocks {
   set driver [$source getFirstOutput]
   set level leaf
   if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    set source [[[$driver getInst] findITerm A] getNet]
+    set parent [odb::dbInst_create $block [[$driver getInst] getMaster] clkbuf_${name}_parent]
+    [$parent findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+    set source [odb::dbNet_create $block clknet_${name}_parent]
+    $source setSigType CLOCK
+    [$parent findITerm Y] connect $source
+    $parent setLocation {*}[[$driver getInst] getLocation]
+    $parent setPlacementStatus PLACED
     set level parent
   }
   set copy [odb::dbInst_create $block [$best getMaster] clkbuf_$name]
@@ -172,14 +178,139 @@ foreach entry $macro_clocks {
   $pin connect $net
   $copy setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $copy setPlacementStatus PLACED
-  puts [format "%s clock from a copy of %s, which stood %.1f um away, driven from the input of the %s" [$macro getName] [$best getName] [expr {$best_distance / 1000.0}] $level]
+  puts [format "%s clock from a copy of %s, which stood %.1f um away, driven from the %s level" [$macro getName] [$best getName] [expr {$best_distance / 1000.0}] $level]
 }
 
-# Long clock wires
-# Clock wires that the tree builder leaves longer than 60 um are buffered.
-# Before the clock gates were split, the write buffer's leaves spanned up to
-# 127 um and saw 219 ps of clock slew at SS.
-repair_clock_nets -max_wire_length 60
+# Latency balancing
+# No clock wire is buffered after the tree builder, whose own balancing is
+# done by then. In a trial on run p8's cloning database, repair_clock_nets
+# -max_wire_length 60 put 73 buffers into branches that the builder had just
+# balanced, and the register skew was 112.5 ps at SS, 81.6 at TT and 65.0 at
+# FF. Instead, every branch whose registers all arrive before the target,
+# the 75th percentile of the register arrivals at SS, is delayed by BUFx4f
+# buffers (22 ps each at SS in that trial) at the highest point that the
+# whole branch shares, and a branch that is late throughout loses the
+# builder's delay buffers that it can spare. The skew then fell to 44.9 ps
+# at SS, 35.9 at TT and 40.6 at FF, with 523 buffers added.
+estimate_parasitics -placement
+set delay_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set gate_master [$db findMaster ICGx5_ASAP7_75t_L]
+set delay_step 22.0
+set far_wire [expr {50 * $dbu}]
+
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+  set time [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  set ::sink_arrival([$inst findITerm CLK]) $time
+  lappend arrivals $time
+}
+set arrivals [lsort -real $arrivals]
+set target [lindex $arrivals [expr {int(0.75 * ([llength $arrivals] - 1))}]]
+
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(DFF|SDF)} $master] || ([regexp {^(BUF|INV|CKINV|ICG)} $master]
+        && [[[$iterm getInst] getFirstOutput] getNet] ne "NULL")} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Least and greatest delay that the registers below each clock pin need
+proc clock_need {net target} {
+  set range {}
+  foreach iterm [clock_loads $net] {
+    if {[info exists ::sink_arrival($iterm)]} {
+      set need [expr {$target - $::sink_arrival($iterm)}]
+      set below [list $need $need]
+    } else {
+      set below [clock_need [[[$iterm getInst] getFirstOutput] getNet] $target]
+      if {![llength $below]} continue
+    }
+    set ::branch_need($iterm) $below
+    lassign $below least most
+    if {![llength $range]} {
+      set range $below
+    } else {
+      set range [list [expr {min([lindex $range 0], $least)}] [expr {max([lindex $range 1], $most)}]]
+    }
+  }
+  return $range
+}
+
+# A register far from its driver gets a buffer beside it, or, behind a
+# clock gate, the largest gate. The tree builder hangs a few lone registers
+# straight on a tree buffer, and in the same trial one of them, 94 um away,
+# saw 128 ps of clock slew at TT without it.
+proc balance_pin {iterm above} {
+  global delay_master gate_master delay_step far_wire
+  if {![info exists ::branch_need($iterm)]} return
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  lassign $::branch_need($iterm) least most
+  set change [expr {$least - $above}]
+  if {[string match delaybuf_* [$inst getName]]} {
+    set delay [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+      - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+    if {$above - $most >= $delay} {
+      set output [[$inst getFirstOutput] getNet]
+      set loads [clock_loads $output]
+      foreach load [$output getITerms] {
+        if {![$load isInputSignal]} continue
+        $load disconnect
+        $load connect $net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr ::delay_removed
+      foreach load $loads { balance_pin $load [expr {$above - $delay}] }
+      return
+    }
+  }
+  set count [expr {max(0, int(round($change / $delay_step)))}]
+  set driver [$net getFirstOutput]
+  if {[info exists ::sink_arrival($iterm)] && $count == 0 && $driver ne "NULL"} {
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_wire} {
+      if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        [$driver getInst] swapMaster $gate_master
+      } else {
+        set count 1
+      }
+    }
+  }
+  for {set step 0} {$step < $count} {incr step} {
+    set index [incr ::delay_count]
+    set buffer [odb::dbInst_create [ord::get_db_block] $delay_master clkdelay_$index]
+    [$buffer findITerm A] connect [$iterm getNet]
+    set output [odb::dbNet_create [ord::get_db_block] clknet_delay_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  if {![info exists ::sink_arrival($iterm)]} {
+    foreach load [clock_loads [[$inst getFirstOutput] getNet]] {
+      balance_pin $load [expr {$above + $count * $delay_step}]
+    }
+  }
+}
+
+set root [[$block findBTerm clk] getNet]
+set ::delay_count 0
+set ::delay_removed 0
+clock_need $root $target
+foreach iterm [clock_loads $root] { balance_pin $iterm 0.0 }
+puts [format "Latency balancing: %d delay buffers added and %d removed, target %.1f ps at SS" \
+  $::delay_count $::delay_removed $target]
 
 # Constraints on the built tree
 # Port budgets now count from the registers' mean clock arrival.
