@@ -125,7 +125,7 @@ Check                           Result
 ``report_clock_tree``, FF       199.8 to 254.3 ps, mean 226.3, skew 54.5 ps; worst slew 13.6 ps
 =============================== ================================================================================
 
-The clock figures are on parasitics extracted from the routed wires; the earlier placement estimates (run p7 at global route: 483.0 to 598.3 ps at SS, skew 115.4 ps) used the M5 wire model for every clock wire and read about 150 ps longer. A tree stage with latency balancing was tried on run p8's cloning database and is kept on the branch ``tree-balance`` for the next build: on placement estimates the register skew fell from 112.5 to 44.9 ps at SS, 81.6 to 35.9 ps at TT and 65.0 to 40.6 ps at FF, with 523 buffers added and a worst clock slew of 39.0 ps at TT.
+The clock figures are on parasitics extracted from the routed wires; the earlier placement estimates (run p7 at global route: 483.0 to 598.3 ps at SS, skew 115.4 ps) used the M5 wire model for every clock wire and read about 150 ps longer. A tree stage with latency balancing was tried on run p8's cloning database and is committed for the next build (7c8a4a0), after run p8: on placement estimates the register skew fell from 112.5 to 44.9 ps at SS, 81.6 to 35.9 ps at TT and 65.0 to 40.6 ps at FF, with 523 buffers added and a worst clock slew of 39.0 ps at TT.
 
 Sign-off timing on the layout as routed
 ---------------------------------------

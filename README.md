@@ -20,7 +20,7 @@ Run p8 as routed and finished without the ECO stage (`runs/p8_grid.rst`): the po
 | Hold at FF | slack 0 or more | run p8 as routed: -9.4 ps at FF (236 ends, TNS -0.49 ns), -9.2 ps at SS and -6.3 ps at TT from `scan_in[3]`; run p5: -7.1 ps at FF, -12.0 ps at SS | `signoff run --only slack` on run p8 as routed; run p5 |
 | Slew (sign-off electrical) | 320 ps at every pin | run p8 as routed: 271 pins over at SS, 105 at TT, 80 at FF, worst 1,135 ps at the write buffer's clock-gate scan-enable pins; run p5: 417 / 203 / 174 | `signoff run --only electrical` on run p8 as routed; run p5 |
 | Scan shift through every chain | every chain shifts | 16 chains, 40,616 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the final netlist of run p5 |
-| Clock tree (own report) | no limit of its own | run p8 as routed, extracted: registers 332.2 to 422.7 ps at SS (skew 90.5 ps), TT skew 67.5 ps, FF 54.5 ps, worst clock slew 25.7 ps; SRAMs 26.7 ps before to 5.3 ps after the register mean at SS. A tree stage with latency balancing (branch `tree-balance`, not yet built into a layout) read 44.9 ps of skew at SS on placement estimates, against 112.5 ps for the stage as it is | `scripts/report_clock_tree` on run p8's routed database; trial on run p8's cloning database |
+| Clock tree (own report) | no limit of its own | run p8 as routed, extracted: registers 332.2 to 422.7 ps at SS (skew 90.5 ps), TT skew 67.5 ps, FF 54.5 ps, worst clock slew 25.7 ps; SRAMs 26.7 ps before to 5.3 ps after the register mean at SS. A tree stage with latency balancing (commit 7c8a4a0, after run p8, not yet built into a layout) read 44.9 ps of skew at SS on placement estimates, against 112.5 ps for the stage as it is | `scripts/report_clock_tree` on run p8's routed database; trial on run p8's cloning database |
 | Stage balance after routing | within 20% | missed: slowest stage 912.6 ps (pass 2 s3); pass 1 s2 706.1, pass 1 s4 718.5 and pass 2 s4 654.1 ps are below the 735.0 ps floor. The check now counts every mapper and lane register from a map generated from the RTL (pass 1 s4, 3,584 registers, was not counted before) | `scripts/check_stage_balance` on run p8 as routed, without the ECO stage |
 | Fanout after placement | at most 24 loads | 41,062 registers within 24, 510 clones | `scripts/check_fanout` on run p8's cloning database |
 | SLVT share | at most 25% of cells | 0.73% of 228,745 cells | `scripts/check_vt_mix` on run p8 as routed, without the ECO stage |
