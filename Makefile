@@ -115,7 +115,7 @@ $(FLOW)/final.gds: $(FLOW)/gds.sha
 	$(KLAYOUT) -rd def_file=$(FLOW)/final.def -rd gds_file=$@ -r flow/gds.py > $(FLOW)/logs/gds.log 2>&1 || { tail -20 $(FLOW)/logs/gds.log; exit 1; }
 
 $(FLOW)/views.sha: $(FLOW)/final.odb FORCE
-	$(call stamp,$(STAGE_INPUTS) flow/views.tcl $(FLOW)/finish.sha)
+	$(call stamp,$(STAGE_INPUTS) flow/views.tcl flow/view_constraints.tcl $(FLOW)/finish.sha)
 
 # One session a corner, so that no view takes another corner's delays
 $(FLOW)/ldpc_slice_%.lib: $(FLOW)/views.sha

@@ -80,7 +80,7 @@ check-pins: handoff
 	scripts/check_pins $(HANDOFF)/ldpc_slice.lef $(HANDOFF)/ldpc_slice.gds $(HANDOFF)/ldpc_slice.v
 
 # Port slacks of the final database, one corner a session like the views
-$(CHECKS)/views/slacks_%.tsv: $(FLOW_BUILD)/final.odb scripts/port_slacks.tcl $(SDC)
+$(CHECKS)/views/slacks_%.tsv: $(FLOW_BUILD)/final.odb scripts/port_slacks.tcl flow/view_constraints.tcl $(SDC)
 	@mkdir -p $(@D)
 	CORNERS=$* PORT_SLACKS=$@ openroad -no_init -exit scripts/port_slacks.tcl > $(@D)/slacks_$*.log 2>&1 || { tail -20 $(@D)/slacks_$*.log; exit 1; }
 

@@ -1,17 +1,10 @@
 # Liberty view of the block at one corner, from the final database
 
 source flow/common.tcl
-if {[llength $corners] != 1} { error "views are written one corner a session (CORNERS=slow), not with $corners" }
-set corner [lindex $corners 0]
+source flow/view_constraints.tcl
+set corner [view_corner]
 read_db $build/final.odb
-
-# Constraints on the built tree
-# The drivers are left out, because the timing model would add the clock
-# port's driving cell to every arc.
-set ::clock_tree_built 1
-set constraints [read [open $sdc_file]]
-regsub -all -line {^set_driving_cell.*$} $constraints "" constraints
-eval $constraints
+read_view_constraints
 
 # The SPEF is read after the constraints. Read before them, the SDC's port
 # loads stayed in the delays that write_timing_model starts from, though it

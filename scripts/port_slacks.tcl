@@ -2,18 +2,14 @@
 # openroad -no_init -exit scripts/port_slacks.tcl, with CORNERS=slow and PORT_SLACKS=FILE
 
 source flow/common.tcl
-if {[llength $corners] != 1} { error "port slacks are taken one corner a session (CORNERS=slow), not with $corners" }
-set corner [lindex $corners 0]
+source flow/view_constraints.tcl
+set corner [view_corner]
 read_db $build/final.odb
 read_spef $build/final.spef
 
 # Constraints as the views see them
-# The drivers are left out as flow/views.tcl leaves them out, and the
-# derates are taken off because write_timing_model sets them aside.
-set ::clock_tree_built 1
-set constraints [read [open $sdc_file]]
-regsub -all -line {^set_driving_cell.*$} $constraints "" constraints
-eval $constraints
+# The derates are taken off because write_timing_model sets them aside.
+read_view_constraints
 unset_timing_derate
 
 # Budget reference
