@@ -26,7 +26,11 @@ repair_setup_functional
 # repair_timing -hold with the kit's delay cells freed: on run p5's repair
 # database it left u_p4's write data 139.7 ps short of setup, and on run p6
 # global route started from the SRAMs' write data, 283.8 ps short.
-repair_hold_by_patch cts_hold 8
+# The margin is 15 ps on these placement estimates, so that the global-route
+# stage, whose timing updates after each edit cost far more, finds few ends
+# under its own margin of 10 ps: on run p9 that stage's patch at 15 ps over
+# ends left just above 5 ps here ran two hours on its first round.
+repair_hold_by_patch cts_hold 8 15.0
 legalize
 optimize_mirroring
 check_placement -verbose

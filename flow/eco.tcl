@@ -121,9 +121,11 @@ global_connect
 
 # The ECO runs beside sign-off runs, so it takes eight cores; the count is
 # fixed, so the result repeats.
-# A pin that has lost its access points stops the router (DRT-1231). Its
-# net then loses its wires too, and the router starts again, at most three
-# times.
+# A pin that has lost its access points stops the router (DRT-1231). The
+# nets of every such pin in the attempt's log then lose their wires too, and
+# the router starts again, at most five times. On run p8's routed database
+# the second attempt of this stage named two pins and the restart took only
+# the first, so the third stopped on the other.
 set_thread_count 8
 proc route_eco {} {
   global build
@@ -132,17 +134,24 @@ proc route_eco {} {
 for {set attempt 1} {1} {incr attempt} {
   set route_log ""
   if {![catch {tee -variable route_log route_eco} message]} break
-  if {$attempt > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+  set pins [lsort -unique [regexp -all -inline -- {DRT-1231\] Pin \S+ does not have access point} $route_log]]
+  if {$attempt > 5 || [llength $pins] == 0} {
     error $message
   }
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ ""} $pin]] }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
-  # A net that was already to be routed again gains nothing from a restart
-  set wire [[$iterm getNet] getWire]
-  if {$wire eq "NULL"} { error $message }
-  odb::dbWire_destroy $wire
-  puts "ECO: the router found no access to $pin; its net is routed again (attempt [expr {$attempt + 1}])"
+  set destroyed 0
+  foreach line $pins {
+    regexp {Pin (\S+) does not} $line -> pin
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ ""} $pin]] }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
+    # A net that was already to be routed again gains nothing from a restart
+    set wire [[$iterm getNet] getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr destroyed
+    puts "ECO: the router found no access to $pin; its net is routed again (attempt [expr {$attempt + 1}])"
+  }
+  if {$destroyed == 0} { error $message }
 }
 check_antennas -report_file $build/reports/eco_antennas.rpt
 

@@ -23,14 +23,15 @@ estimate_parasitics -global_routing
 
 # Setup with scan_en at 0, and hold by the patch with scan_en free, as
 # after the tree (flow/steps.tcl)
-# Setup is repaired to a margin of 80 ps and hold to 15 ps, for what
-# detailed routing costs. Run p8 was repaired here to +32.3 ps of setup (40 ps
+# Setup is repaired to a margin of 80 ps and hold to 10 ps, for what
+# detailed routing costs (the tree stage leaves hold at 15 ps on placement
+# estimates). Run p8 was repaired here to +32.3 ps of setup (40 ps
 # asked) and +2.9 ps of hold, and read -38.5 ps of setup at SS and -9.4 ps
 # of hold at FF on its routed layout, 70.8 and 12.3 ps lost. Run p5 lost
 # 78.4 ps of setup the same way. The ECO stage's detailed route has not yet
 # served on this block, so the routed layout must meet timing as it is.
 repair_setup_functional -setup_margin 80
-repair_hold_by_patch groute_hold 4 15.0
+repair_hold_by_patch groute_hold 4 10.0
 route_global_incremental start
 legalize
 route_global_incremental end -congestion_report_file $build/reports/congestion_repair_timing.rpt -verbose
