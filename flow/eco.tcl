@@ -1,7 +1,8 @@
 # ECO on the routed database
 # The setup and hold misses that are left after detailed routing are timed
 # on extracted parasitics and mended by sizing and buffering. Only the cells
-# that change move, and only the nets on their pins are routed again.
+# that change move, and only the nets on their pins get new guides; the
+# detailed route then starts again from all the guides.
 
 source flow/common.tcl
 source flow/steps.tcl
@@ -88,7 +89,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # Nets whose pins changed, and the nets on the pins of each new, resized
-# or moved cell, lose their wires and are routed again.
+# or moved cell, lose their wires and get new guides.
 set cells 0
 set nets [dict create]
 foreach net [$block getNets] {
@@ -115,9 +116,27 @@ foreach net [dict values $nets] {
 }
 puts [format "ECO: %d cells new, resized or moved; %d nets to route again" $cells [dict size $nets]]
 # Not resistance-aware: only the nets that lost their wires are routed
-# again (flow/steps.tcl)
+# again globally (flow/steps.tcl)
 route_global_incremental end -congestion_report_file $build/reports/congestion_eco.rpt -verbose
 global_connect
+
+# Every signal wire is then taken off and detailed routing starts again
+# from the guides, the unchanged nets' guides as the global-route stage left
+# them. On run p8's routed database the incremental detailed route of only
+# the 1,567 changed nets (after restarts on DRT-1231 at three untouched
+# scan-enable pins) ended its ten iterations at 5,619 violations, 2,979 of
+# them shorts, against 266 after that layout's first detailed route, and
+# fell by only 342 over its last nine iterations.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO: the wires of $destroyed signal nets are taken off; detailed routing starts from the guides"
 
 # The ECO runs beside sign-off runs, so it takes eight cores; the count is
 # fixed, so the result repeats.
