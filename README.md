@@ -2,11 +2,11 @@
 
 `ldpc_slice` is one downstream LDPC decoder slice of a 50G-PON ONU receiver, implemented as a flat ASAP7 block at 1.125 GHz (888 ps) with ten SRAM macros. It maps FFE samples to 4-bit channel LLRs with a context-dependent quadratic, decodes each 17,280-bit codeword of the LDPC(17280, 14592) code with four iterations of layered offset min-sum on 64 check-node lanes, and sends the information bits out at a fixed latency. An estimator refits the mapper coefficients from the decoded traffic and sends level targets back to the FFE.
 
-The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The last whole sign-off run (run p5's layout, second run, `runs/p5_signoff.rst`) completed with SIGNOFF FAIL on three pending rows that had nothing left under them; with the list as it now stands its verdict is OPEN. The current layout is run p8 (`runs/p8_grid.rst`): the RTL of 37f33b4 on the fixed outline with the power grid of commit a3bc04a (M2 rails over the M1 rails), detail-routed to 266 router violations, all at one SRAM pin edge. Sign-off's drc check on it as routed finds no V1.S.3 marker (run p5: 259). Its ECO stage repaired setup and hold on extracted parasitics but stopped in detailed routing (DRT-0206), so the figures of run p8 below are of the layout as routed, without the ECO stage, from `--only` checks, not from a whole sign-off run. That stop came from extracting in the session that then routed (extraction rewrites the wires); the ECO stage now reads a SPEF written in a session of its own, and a trial so routed incrementally but stopped on DRT-1231 at untouched scan-enable pins, so the ECO stage is still not usable. Run p9 (`runs/p9_scan_tree.rst`) rebuilt the tree stage with latency balancing and a `scan_en` tree built by location (skew at SS 53.0 ps on placement estimates) and was stopped in its global-route stage, whose 15 ps hold patch did not end a round in two hours; it has no routed layout.
+The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The last whole sign-off run (run p5's layout, second run, `runs/p5_signoff.rst`) completed with SIGNOFF FAIL on three pending rows that had nothing left under them; with the list as it now stands its verdict is OPEN. The current layout is run p10 (`runs/p10_hold_margins.rst`, commit 5233ff9): the RTL of 37f33b4 on the fixed outline, with the `scan_en` tree built by location, latency balancing in the tree stage, hold repaired to 15 ps after the tree and 10 ps at global route, and guides from a final global route from scratch. Its detailed route ended with no violation, and sign-off's drc check passes on it as routed. It was finished without the ECO stage, so its setup (-176.3 ps at SS), hold (-12.1 ps at SS on a scan input) and slew figures below are of the layout as routed, from `--only` checks, not from a whole sign-off run. The ECO stage's incremental detailed route left 5,619 violations in a trial on run p8's database, and the stage now routes every net again from the guides (commit ea2eae0); that version has not yet run.
 
-![Layout of run p8, as routed](runs/layout_p8_routed.png)
+![Layout of run p10, as routed](runs/layout_p10_routed.png)
 
-Run p8 as routed and finished without the ECO stage (`runs/p8_grid.rst`): the posterior SRAMs in mirrored pairs along the north edge with their channels, the check-state SRAMs on the east edge, the decoded-bit and histogram SRAMs in the south corners, the eight lane groups in columns under the posterior row, registers in red, and the monitor keep-out at 40% of the width and a third of the height. Wires and fill are not drawn.
+Run p10 as routed and finished without the ECO stage: the posterior SRAMs in mirrored pairs along the north edge with their channels, the check-state SRAMs on the east edge, the decoded-bit and histogram SRAMs in the south corners, the eight lane groups in columns under the posterior row, registers in red, and the monitor keep-out at 40% of the width and a third of the height. Wires and fill are not drawn.
 
 ## Targets and measured results
 
@@ -16,18 +16,18 @@ Run p8 as routed and finished without the ECO stage (`runs/p8_grid.rst`): the po
 | Codeword latency (last beat to first byte) | at most 6,200 cycles, identical | 5,610, spread 0 | signoff bench, run `workload`, commit 07f068c |
 | Mapper latency (port to write buffer) | at most 9 cycles | 4 | latency monitor in the RTL, signoff bench, commit 07f068c |
 | Sustained run at 128 lanes | 6,000 interval, fixed latency | 6,000, latency 4,536, spread 0 | `tests/run_bench_128.sh`, commit 3501b49 |
-| Clock, setup at SS with OCV | 888 ps, slack 0 or more | run p8 as routed: -38.5 ps, 37 ends, TNS -0.59 ns (TT and FF met); the worst path runs from rotator 4's window copy to a pass-2 posterior register of lane group 0. Run p5 (last whole run): -290.9 ps | `signoff run --only slack` on run p8 as routed, without the ECO stage; run p5, `runs/p5_signoff.rst` |
-| Hold at FF | slack 0 or more | run p8 as routed: -9.4 ps at FF (236 ends, TNS -0.49 ns), -9.2 ps at SS and -6.3 ps at TT from `scan_in[3]`; run p5: -7.1 ps at FF, -12.0 ps at SS | `signoff run --only slack` on run p8 as routed; run p5 |
-| Slew (sign-off electrical) | 320 ps at every pin | run p8 as routed: 271 pins over at SS, 105 at TT, 80 at FF, worst 1,135 ps at the write buffer's clock-gate scan-enable pins; run p5: 417 / 203 / 174 | `signoff run --only electrical` on run p8 as routed; run p5 |
+| Clock, setup at SS with OCV | 888 ps, slack 0 or more | run p10 as routed: -176.3 ps, 87 ends, TNS -2.74 ns; -17.9 ps at TT (4 ends); FF met. The worst path runs from a rotator 3 copy register to a pass-2 posterior register of lane group 0. Run p8 as routed: -38.5 ps; run p5 (last whole run): -290.9 ps | `signoff run --only slack` on run p10 as routed, without the ECO stage (`runs/p10_hold_margins.rst`); run p8; run p5 |
+| Hold at FF | slack 0 or more | run p10 as routed: -3.7 ps at FF (8 ends), -12.1 ps at SS and -6.1 ps at TT from `scan_in[12]` (2 ends), in both modes; run p8: -9.4 ps at FF (236 ends) | `signoff run --only slack` on run p10 as routed; run p8 |
+| Slew (sign-off electrical) | 320 ps at every pin | run p10 as routed: 289 pins over at SS, 194 at TT, 187 at FF, worst 1,158 ps at a placement-repair buffer between rotators 0 and 1; no clock-gate scan-enable pin over. Run p8: 271 / 105 / 80, worst 1,135 ps at the write buffer's clock-gate scan enables | `signoff run --only electrical` on run p10 as routed; run p8 |
 | Scan shift through every chain | every chain shifts | 16 chains, 40,616 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the final netlist of run p5 |
-| Clock tree (own report) | no limit of its own | run p8 as routed, extracted: registers 332.2 to 422.7 ps at SS (skew 90.5 ps), TT skew 67.5 ps, FF 54.5 ps, worst clock slew 25.7 ps; SRAMs 26.7 ps before to 5.3 ps after the register mean at SS. Run p9's tree stage with latency balancing (commit 7c8a4a0) read 53.0 ps of skew at SS, 42.0 at TT and 42.1 at FF on placement estimates after the repair stage; it has not been routed | `scripts/report_clock_tree` on run p8's routed database and on run p9's repair database |
-| Stage balance after routing | within 20% | missed: slowest stage 912.6 ps (pass 2 s3); pass 1 s2 706.1, pass 1 s4 718.5 and pass 2 s4 654.1 ps are below the 735.0 ps floor. The check now counts every mapper and lane register from a map generated from the RTL (pass 1 s4, 3,584 registers, was not counted before) | `scripts/check_stage_balance` on run p8 as routed, without the ECO stage |
+| Clock tree (own report) | no limit of its own | run p10 as routed, with the final SPEF: registers 501.1 to 569.6 ps at SS (skew 68.5 ps), TT 372.5 to 432.5 ps (60.0), FF 300.0 to 355.8 ps (55.8); SRAMs 2.0 to 40.9 ps before the register mean at SS. Run p8 as routed: skew 90.5 ps at SS | `scripts/report_clock_tree` on run p10's final database |
+| Stage balance after routing | within 20% | missed: slowest stage mapper s1 at 755.3 ps; pass 1 s2 444.2, pass 1 s4 528.5, pass 2 s3 575.8 and pass 2 s4 499.1 ps are below the 577.7 ps floor | `scripts/check_stage_balance` on run p10 as routed, without the ECO stage |
 | Fanout after placement | at most 24 loads | 41,062 registers within 24, 510 clones | `scripts/check_fanout` on run p8's cloning database |
-| SLVT share | at most 25% of cells | 0.73% of 228,745 cells | `scripts/check_vt_mix` on run p8 as routed, without the ECO stage |
+| SLVT share | at most 25% of cells | 0.57% of 253,943 cells | `scripts/check_vt_mix` on run p10 as routed, without the ECO stage |
 | Static IR drop | at most 3% per rail | run p8 (grid with M2 rails, M5 at 10.8 um): VDD 2.23%, VSS 1.85%, the ir check passes. Run p5 (old grid): VDD 1.91%, VSS 1.88%. Both fed at the 481 points where the chip's M8 straps cross the M7 pins, SRAMs at the specification's power, so an estimate | `signoff run --only ir` on run p8 as routed (`runs/p8_grid.rst`); sign-off ir check, run p5 |
 | Floorplan | 3:2 at 50%, keep-out, pin sides, orientations, chains, layers | 396.90 x 264.60 um (fixed) at 49.9%, all met; 16 chains of 2,534 or 2,535 flops | `scripts/check_floorplan` on run p8 |
-| Routing (sign-off routing check) | no open, short or rule violation, nothing above M7 | run p5: 0 of 241,077 nets open, 0 shorts, 0 violations. Run p8's detailed routing ended with 266 violations of its own (127 of them M6 shorts at `u_p3`); the check was not run on it | second whole sign-off run, run p5; run p8's route stage |
-| DRC (sign-off deck) | no marker in a judged rule | run p8 as routed: no V1.S.3 marker; 17 markers in four rules (M5.S.2, M6.S.2, V5.S.1-2-3, V6.S.1-2-3), all at the pin edge of `u_p3` where routing left its violations. Run p5: 259 V1.S.3 markers | `signoff run --only drc` on run p8 as routed (216 of 1,080 windows); both whole sign-off runs, run p5 |
+| Routing (sign-off routing check) | no open, short or rule violation, nothing above M7 | run p5: 0 of 241,077 nets open, 0 shorts, 0 violations. Run p10's detailed routing ended with no violation of its own (run p8: 266); the check was not run on it | second whole sign-off run, run p5; run p10's route stage |
+| DRC (sign-off deck) | no marker in a judged rule | run p10 as routed: passes (216 of 1,080 windows, no marker in a judged rule). Run p8 as routed: 17 markers at the pin edge of `u_p3`; run p5: 259 V1.S.3 markers | `signoff run --only drc` on run p10 as routed (37.6 min); run p8; run p5 |
 | Final netlist against the RTL (sign-off rtl check) | every register and macro input matches | 8,837 of 40,797 registers and 1,596 of 2,286 macro inputs do not. On run p7 the check alone leaves 532 registers before cloning and 8,908 plus the 1,596 macro inputs after it; the part that cloning adds is a tool item (the check loses cloned registers' partners), with equiv on the final netlist and the rtl check on the placed database standing in; the 532 are the design's (write-buffer slots behind registers that synthesis re-encodes) | both whole sign-off runs, run p5; `signoff run --only rtl` on run p7's stage databases (`runs/p7_rebuild.rst`) |
 | Planned size (`cells` in the limits) | at most 428,000 cells in synthesis (twice the planned 214,000) | 204,357 counted by the check (215,690 synthesized cells with buffers) | `signoff run --only size` on the netlist of 37f33b4 (run p7's synthesis, 2026-12-21) |
 | Function checks of sign-off | lock, design, bench, coverage, mutants | all pass; mutants 29 of 30 and 18 of 20 in control logic (survivors in `runs/mutants_07f068c.rst`), coverage passes | whole sign-off run on commit 07f068c (run p5), and `signoff run --only bench,coverage,mutants` on the RTL of 37f33b4 |
