@@ -70,7 +70,7 @@ hold, FF             -3.7 ps, 8 ends, scan links inside rotator 3               
 slew, SS / TT / FF   289 / 194 / 187 pins over 320 ps, worst 1,158 ps at ``place35785/A``                 271 / 105 / 80
 ==================== ===================================================================================== =========================
 
-Setup at SS lost 90 ps from the global-route reading (-86.2 ps) to the routed layout, on the same worst path, as runs p5 and p8 lost 78 and 71 ps. Hold lost up to 13 ps at FF against the 10 ps margin of global route, and the misses left are few and small. The worst slew pin is the input of the ``BUFx3`` after the ``BUFx2`` that took 471.8 ps at global route; none of the 289 pins is a clock-gate scan enable. The clocks check had not ended when this record was written.
+Setup at SS lost 90 ps from the global-route reading (-86.2 ps) to the routed layout, on the same worst path, as runs p5 and p8 lost 78 and 71 ps. Hold lost up to 13 ps at FF against the 10 ps margin of global route, and the misses left are few and small. The worst slew pin is the input of the ``BUFx3`` after the ``BUFx2`` that took 471.8 ps at global route; none of the 289 pins is a clock-gate scan enable. The clocks check passes (67.5 min; only the pending row failed, with nothing under it, and it is removed): run p5's register clock pin at 75.7 ps of slew at TT is gone.
 
 The project's own checks on the final database, with its SPEF: ``scripts/report_clock_tree`` reads registers at 501.1 / 531.4 / 569.6 ps at SS (skew 68.5 ps; run p8 as routed 90.5 ps), 372.5 / 401.0 / 432.5 ps at TT (60.0 ps) and 300.0 / 326.8 / 355.8 ps at FF (55.8 ps), with the SRAMs 2.0 to 40.9 ps before the register mean at SS (``u_output.u_d`` earliest). ``scripts/check_vt_mix`` passes (SLVT 0.57% of 253,943 cells). ``scripts/check_stage_balance`` fails: mapper s1 is the slowest stage at 755.3 ps, and pass 1 s2 (444.2), pass 1 s4 (528.5), pass 2 s3 (575.8) and pass 2 s4 (499.1 ps) lie below the 577.7 ps floor.
 

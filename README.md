@@ -2,7 +2,7 @@
 
 `ldpc_slice` is one downstream LDPC decoder slice of a 50G-PON ONU receiver, implemented as a flat ASAP7 block at 1.125 GHz (888 ps) with ten SRAM macros. It maps FFE samples to 4-bit channel LLRs with a context-dependent quadratic, decodes each 17,280-bit codeword of the LDPC(17280, 14592) code with four iterations of layered offset min-sum on 64 check-node lanes, and sends the information bits out at a fixed latency. An estimator refits the mapper coefficients from the decoded traffic and sends level targets back to the FFE.
 
-The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The last whole sign-off run (run p5's layout, second run, `runs/p5_signoff.rst`) completed with SIGNOFF FAIL on three pending rows that had nothing left under them; with the list as it now stands its verdict is OPEN. The current layout is run p10 (`runs/p10_hold_margins.rst`, commit 5233ff9): the RTL of 37f33b4 on the fixed outline, with the `scan_en` tree built by location, latency balancing in the tree stage, hold repaired to 15 ps after the tree and 10 ps at global route, and guides from a final global route from scratch. Its detailed route ended with no violation, and sign-off's drc check passes on it as routed. It was finished without the ECO stage, so its setup (-176.3 ps at SS), hold (-12.1 ps at SS on a scan input) and slew figures below are of the layout as routed, from `--only` checks, not from a whole sign-off run. The ECO stage's incremental detailed route left 5,619 violations in a trial on run p8's database, and the stage now routes every net again from the guides (commit ea2eae0); that version has not yet run.
+The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The last whole sign-off run (run p5's layout, second run, `runs/p5_signoff.rst`) completed with SIGNOFF FAIL on three pending rows that had nothing left under them; with the list as it now stands its verdict is OPEN. The current layout is run p10 (`runs/p10_hold_margins.rst`, commit 5233ff9): the RTL of 37f33b4 on the fixed outline, with the `scan_en` tree built by location, latency balancing in the tree stage, hold repaired to 15 ps after the tree and 10 ps at global route, and guides from a final global route from scratch. Its detailed route ended with no violation, and sign-off's drc and clocks checks pass on it as routed. It was finished without the ECO stage, so its setup (-176.3 ps at SS), hold (-12.1 ps at SS on a scan input) and slew figures below are of the layout as routed, from `--only` checks, not from a whole sign-off run. The ECO stage's incremental detailed route left 5,619 violations in a trial on run p8's database, and the stage now routes every net again from the guides (commit ea2eae0); that version has not yet run.
 
 ![Layout of run p10, as routed](runs/layout_p10_routed.png)
 
