@@ -26,11 +26,13 @@ repair_setup_functional
 # repair_timing -hold with the kit's delay cells freed: on run p5's repair
 # database it left u_p4's write data 139.7 ps short of setup, and on run p6
 # global route started from the SRAMs' write data, 283.8 ps short.
-# The margin is 15 ps on these placement estimates, so that the global-route
-# stage, whose timing updates after each edit cost far more, finds few ends
-# under its own margin of 10 ps: on run p9 that stage's patch at 15 ps over
-# ends left just above 5 ps here ran two hours on its first round.
-repair_hold_by_patch cts_hold 8 15.0
+# The margin is 10 ps on these placement estimates. At 15 ps (run p10) the
+# patch put in 27,595 delay cells against 4,636 at 5 ps (run p9), and setup
+# repair at global route ended at -86.6 ps against run p9's +7.1 ps on the
+# same tree. At 5 ps the global-route stage's own patch finds too many ends
+# under its 10 ps: on run p9 its patch at 15 ps ran two hours on its first
+# round.
+repair_hold_by_patch cts_hold 8 10.0
 legalize
 optimize_mirroring
 check_placement -verbose
