@@ -28,7 +28,7 @@ M6       29.3%                     51.0%                       29.8%
 M7       10.3%                     32.1%                       10.4%
 ======== ========================= =========================== ===============
 
-Setup on the global-route database, read by a session of its own with ``scan_en`` at 0, is -86.2 ps on 332 ends (TNS -6.61 ns). The worst path runs from a pass-2 copy register of rotator 3 to ``posterior[223]`` of lane group 0's pass 2, through an ``OA21x2`` of 161.9 ps and a ``NOR2x1`` of 139.5 ps on long wires. The second runs from rotator 0's ``block_shift[7]`` to a copy register of rotator 1 through a chain of placement-repair buffers, one of which (a ``BUFx2``) takes 471.8 ps. On both the launching register's clock arrives 554 to 568 ps and the capturing one's 488 to 491 ps, so about 65 to 80 ps of skew works against these paths. Why the setup repair ended so much worse than run p9's on the same netlist before the patch was not found; the delay cells are not on the failing paths.
+Setup on the global-route database, read by a session of its own with ``scan_en`` at 0, is -86.2 ps on 332 ends (TNS -6.61 ns). The worst path runs from a pass-2 copy register of rotator 3 to ``posterior[223]`` of lane group 0's pass 2, through an ``OA21x2`` of 161.9 ps and a ``NOR2x1`` of 139.5 ps on long wires. The second runs from rotator 0's ``block_shift[7]`` to a copy register of rotator 1 through a chain of placement-repair buffers, one of which (a ``BUFx2``) takes 471.8 ps. On both the launching register's clock arrives 554 to 568 ps and the capturing one's 488 to 491 ps. These arrivals carry the late and early derates of 5%, and the same reports give the common part of the tree back as clock reconvergence pessimism, so the skew that works against these paths is much smaller than their difference (this sentence first read it as 65 to 80 ps of skew; see run p11's record). Why the setup repair ended so much worse than run p9's on the same netlist before the patch was not found; the delay cells are not on the failing paths.
 
 ECO stage trial on run p8's routed database
 -------------------------------------------
@@ -79,4 +79,4 @@ The layout picture is ``layout_p10_routed.png``.
 Next
 ----
 
-The ECO stage as of commit ea2eae0 (repair on extracted parasitics, then every net routed again from the guides) is the step to take on this routed database: about 10 minutes of extraction, half an hour of repair and a full detailed route of about 1 h 40 min. The long rotator paths that the global-route repair left at -86 ps, the clock skew against them (launch 554 to 568 ps, capture 488 to 491 ps at global route) and the buffer chain behind the worst slew pin are the causes to read first.
+The ECO stage as of commit ea2eae0 (repair on extracted parasitics, then every net routed again from the guides) is the step to take on this routed database: about 10 minutes of extraction, half an hour of repair and a full detailed route of about 1 h 40 min. The long rotator paths that the global-route repair left at -86 ps, and the buffer chain behind the worst slew pin are the causes to read first.
