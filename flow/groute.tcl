@@ -45,6 +45,13 @@ report_stage groute_incremental
 # from 10% to 32%. The guides for detailed routing therefore come from a
 # full resistance-aware route of the repaired netlist, as balanced as the
 # first one.
+# The router keeps on the upper layers the nets with the worst setup slack
+# when it is called, so parasitics are estimated from placement first, as
+# for the first route. On the incremental routes' parasitics the repaired
+# paths have slack because their nets lie on M6 and M7, and on run p11 the
+# final route then put many of them low: -77.4 ps against -1.7 ps with
+# placement estimates, after a repair that had ended at +6.5 ps.
+estimate_parasitics -placement
 route_global -congestion_report_file $build/reports/congestion_final.rpt -congestion_iterations 30 -verbose
 global_connect
 estimate_parasitics -global_routing
