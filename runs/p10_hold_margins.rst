@@ -1,5 +1,5 @@
 Run p10: hold margins split between the repair and global-route stages
-=====================================================================
+======================================================================
 
 Run p10 is run p9's tree database (RTL 37f33b4, synthesized at run p7; ``scan_en`` tree and latency balancing of run p9) taken from the repair stage onwards with commit 5233ff9: the hold patch after the tree keeps 15 ps on placement estimates, and the one at global route 10 ps on global-route parasitics. It ran with eight threads in ``build/flow`` (``make finish ECO=0``) from 15:28 UTC.
 
@@ -61,13 +61,13 @@ Finished as routed and judged
 ==================== ===================================================================================== =========================
 Check                Run p10 as routed                                                                     Run p8 as routed
 ==================== ===================================================================================== =========================
-drc                  passes (216 of 1,080 windows, 37.6 min); only the pending row failed, with nothing   17 markers at ``u_p3``
-                     under it, and it is removed
+drc                  passes (216 of 1,080 windows, 37.6 min); only the pending row failed, with            17 markers at ``u_p3``
+                     nothing under it, and it is removed
 setup, SS            -176.3 ps, 87 of 85,375 ends, TNS -2.74 ns (rotator 3 copy to group 0 posterior)      -38.5 ps, 37 ends
 setup, TT / FF       -17.9 ps (4 ends, rotator 0 ``block_shift[7]`` to a rotator 1 copy) / met             met / met
 hold, SS / TT        -12.1 / -6.1 ps, 2 ends, ``scan_in[12]`` into a pass-2 lane register's scan input     -9.2 / -6.3 ps
 hold, FF             -3.7 ps, 8 ends, scan links inside rotator 3                                          -9.4 ps, 236 ends
-slew, SS / TT / FF   289 / 194 / 187 pins over 320 ps, worst 1,158 ps at ``place35785/A``                 271 / 105 / 80
+slew, SS / TT / FF   289 / 194 / 187 pins over 320 ps, worst 1,158 ps at ``place35785/A``                  271 / 105 / 80
 ==================== ===================================================================================== =========================
 
 Setup at SS lost 90 ps from the global-route reading (-86.2 ps) to the routed layout, on the same worst path, as runs p5 and p8 lost 78 and 71 ps. Hold lost up to 13 ps at FF against the 10 ps margin of global route, and the misses left are few and small. The worst slew pin is the input of the ``BUFx3`` after the ``BUFx2`` that took 471.8 ps at global route; none of the 289 pins is a clock-gate scan enable. The clocks check passes (67.5 min; only the pending row failed, with nothing under it, and it is removed): run p5's register clock pin at 75.7 ps of slew at TT is gone.

@@ -2,11 +2,11 @@
 
 `ldpc_slice` is one downstream LDPC decoder slice of a 50G-PON ONU receiver, implemented as a flat ASAP7 block at 1.125 GHz (888 ps) with ten SRAM macros. It maps FFE samples to 4-bit channel LLRs with a context-dependent quadratic, decodes each 17,280-bit codeword of the LDPC(17280, 14592) code with four iterations of layered offset min-sum on 64 check-node lanes, and sends the information bits out at a fixed latency. An estimator refits the mapper coefficients from the decoded traffic and sends level targets back to the FFE.
 
-The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The last whole sign-off run (run p5's layout, second run, `runs/p5_signoff.rst`) completed with SIGNOFF FAIL on three pending rows that had nothing left under them; with the list as it now stands its verdict is OPEN. The current layout is run p10 (`runs/p10_hold_margins.rst`, commit 5233ff9): the RTL of 37f33b4 on the fixed outline, with the `scan_en` tree built by location, latency balancing in the tree stage, hold repaired to 15 ps after the tree and 10 ps at global route, and guides from a final global route from scratch. Its detailed route ended with no violation, and sign-off's drc and clocks checks pass on it as routed. It was finished without the ECO stage, so its setup (-176.3 ps at SS), hold (-12.1 ps at SS on a scan input) and slew figures below are of the layout as routed, from `--only` checks, not from a whole sign-off run. The ECO stage's incremental detailed route left 5,619 violations in a trial on run p8's database, and the stage now routes every net again from the guides (commit ea2eae0); that version has not yet run.
+The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The last whole sign-off run (run p5's layout, second run, `runs/p5_signoff.rst`) completed with SIGNOFF FAIL on three pending rows that had nothing left under them; with the list as it now stands its verdict is OPEN. The current layout is run p11 (`runs/p11_rebuild.rst`, commit af834d5): the RTL of 37f33b4 rebuilt from synthesis on the fixed outline, with hold repaired to 10 ps after the tree and at global route. Its detailed route ended with no violation. It was finished without the ECO stage, so its setup (-159.3 ps at SS), hold (-18.1 ps at FF) and slew figures below are of the layout as routed, from `--only` checks, not from a whole sign-off run. Its final global route had put the nets of the repaired paths back on the lower layers (-77.4 ps at global route after a repair that had ended at +6.5 ps); the stage now estimates parasitics from placement before that route (commit 4cbccc1), which read -1.7 ps on the same netlist. The ECO stage, which routes every net again from the guides since commit ea2eae0, has not yet run.
 
-![Layout of run p10, as routed](runs/layout_p10_routed.png)
+![Layout of run p11, as routed](runs/layout_p11_routed.png)
 
-Run p10 as routed and finished without the ECO stage: the posterior SRAMs in mirrored pairs along the north edge with their channels, the check-state SRAMs on the east edge, the decoded-bit and histogram SRAMs in the south corners, the eight lane groups in columns under the posterior row, registers in red, and the monitor keep-out at 40% of the width and a third of the height. Wires and fill are not drawn.
+Run p11 as routed and finished without the ECO stage: the posterior SRAMs in mirrored pairs along the north edge with the rotators in their channels, the check-state SRAMs on the east edge, the decoded-bit and histogram SRAMs in the south corners, the eight lane groups in columns under the posterior row, registers in red, and the monitor keep-out at 40% of the width and a third of the height. Wires and fill are not drawn.
 
 ## Targets and measured results
 
@@ -16,19 +16,19 @@ Run p10 as routed and finished without the ECO stage: the posterior SRAMs in mir
 | Codeword latency (last beat to first byte) | at most 6,200 cycles, identical | 5,610, spread 0 | signoff bench, run `workload`, commit 07f068c |
 | Mapper latency (port to write buffer) | at most 9 cycles | 4 | latency monitor in the RTL, signoff bench, commit 07f068c |
 | Sustained run at 128 lanes | 6,000 interval, fixed latency | 6,000, latency 4,536, spread 0 | `tests/run_bench_128.sh`, commit 3501b49 |
-| Clock, setup at SS with OCV | 888 ps, slack 0 or more | run p10 as routed: -176.3 ps, 87 ends, TNS -2.74 ns; -17.9 ps at TT (4 ends); FF met. The worst path runs from a rotator 3 copy register to a pass-2 posterior register of lane group 0. Run p8 as routed: -38.5 ps; run p5 (last whole run): -290.9 ps | `signoff run --only slack` on run p10 as routed, without the ECO stage (`runs/p10_hold_margins.rst`); run p8; run p5 |
-| Hold at FF | slack 0 or more | run p10 as routed: -3.7 ps at FF (8 ends), -12.1 ps at SS and -6.1 ps at TT from `scan_in[12]` (2 ends), in both modes; run p8: -9.4 ps at FF (236 ends) | `signoff run --only slack` on run p10 as routed; run p8 |
-| Slew (sign-off electrical) | 320 ps at every pin | run p10 as routed: 289 pins over at SS, 194 at TT, 187 at FF, worst 1,158 ps at a placement-repair buffer between rotators 0 and 1; no clock-gate scan-enable pin over. Run p8: 271 / 105 / 80, worst 1,135 ps at the write buffer's clock-gate scan enables | `signoff run --only electrical` on run p10 as routed; run p8 |
+| Clock, setup at SS with OCV | 888 ps, slack 0 or more | run p11 as routed: -159.3 ps, 108 ends, TNS -4.74 ns; TT and FF met. The worst path runs from a rotator 3 copy register to a pass-2 posterior register of lane group 0, on wires that the final global route had put on the lower layers (fixed in commit 4cbccc1, not yet routed through the stage). Run p10 as routed: -176.3 ps; run p5 (last whole run): -290.9 ps | `signoff run --only slack` on run p11 as routed, without the ECO stage (`runs/p11_rebuild.rst`); run p10; run p5 |
+| Hold at FF | slack 0 or more | run p11 as routed: -18.1 ps at FF (267 ends, rotator copies into `coarse_s1` after `scan_in[13]`), -20.0 ps at SS and -20.1 ps at TT from `scan_in[13]` (2 ends), in both modes; run p10: -3.7 ps at FF (8 ends) | `signoff run --only slack` on run p11 as routed; run p10 |
+| Slew (sign-off electrical) | 320 ps at every pin | run p11 as routed: 216 pins over at SS, 161 at TT, 139 at FF, worst 869 ps at the data pins of rotator 3's pass-1 copy registers. Run p10: 289 / 194 / 187, worst 1,158 ps | `signoff run --only electrical` on run p11 as routed; run p10 |
 | Scan shift through every chain | every chain shifts | 16 chains, 40,616 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the final netlist of run p5 |
-| Clock tree (own report) | no limit of its own | run p10 as routed, with the final SPEF: registers 501.1 to 569.6 ps at SS (skew 68.5 ps), TT 372.5 to 432.5 ps (60.0), FF 300.0 to 355.8 ps (55.8); SRAMs 2.0 to 40.9 ps before the register mean at SS. Run p8 as routed: skew 90.5 ps at SS | `scripts/report_clock_tree` on run p10's final database |
-| Stage balance after routing | within 20% | missed: slowest stage mapper s1 at 755.3 ps; pass 1 s2 444.2, pass 1 s4 528.5, pass 2 s3 575.8 and pass 2 s4 499.1 ps are below the 577.7 ps floor | `scripts/check_stage_balance` on run p10 as routed, without the ECO stage |
-| Fanout after placement | at most 24 loads | 41,062 registers within 24, 510 clones | `scripts/check_fanout` on run p8's cloning database |
-| SLVT share | at most 25% of cells | 0.57% of 253,943 cells | `scripts/check_vt_mix` on run p10 as routed, without the ECO stage |
+| Clock tree (own report) | no limit of its own | run p11 as routed, with the final SPEF: registers 494.9 to 562.9 ps at SS (skew 68.0 ps), TT 370.4 to 429.8 ps (59.3), FF 300.1 to 354.2 ps (54.1); SRAMs 1.7 to 40.4 ps before the register mean at SS. Run p10 as routed: skew 68.5 ps at SS | `scripts/report_clock_tree` on run p11's final database |
+| Stage balance after routing | within 20% | missed: slowest stage pass 2 s3 at 926.2 ps (it holds failing ends); pass 1 s2 731.9, pass 1 s4 690.2 and pass 2 s4 622.6 ps are below the 748.6 ps floor | `scripts/check_stage_balance` on run p11 as routed, without the ECO stage |
+| Fanout after placement | at most 24 loads | 41,062 registers within 24, 510 clones | `scripts/check_fanout` on run p11's cloning database (run p8's gave the same) |
+| SLVT share | at most 25% of cells | 0.76% of 234,385 cells | `scripts/check_vt_mix` on run p11 as routed, without the ECO stage |
 | Static IR drop | at most 3% per rail | run p8 (grid with M2 rails, M5 at 10.8 um): VDD 2.23%, VSS 1.85%, the ir check passes. Run p5 (old grid): VDD 1.91%, VSS 1.88%. Both fed at the 481 points where the chip's M8 straps cross the M7 pins, SRAMs at the specification's power, so an estimate | `signoff run --only ir` on run p8 as routed (`runs/p8_grid.rst`); sign-off ir check, run p5 |
 | Floorplan | 3:2 at 50%, keep-out, pin sides, orientations, chains, layers | 396.90 x 264.60 um (fixed) at 49.9%, all met; 16 chains of 2,534 or 2,535 flops | `scripts/check_floorplan` on run p8 |
-| Routing (sign-off routing check) | no open, short or rule violation, nothing above M7 | run p5: 0 of 241,077 nets open, 0 shorts, 0 violations. Run p10's detailed routing ended with no violation of its own (run p8: 266); the check was not run on it | second whole sign-off run, run p5; run p10's route stage |
-| DRC (sign-off deck) | no marker in a judged rule | run p10 as routed: passes (216 of 1,080 windows, no marker in a judged rule). Run p8 as routed: 17 markers at the pin edge of `u_p3`; run p5: 259 V1.S.3 markers | `signoff run --only drc` on run p10 as routed (37.6 min); run p8; run p5 |
-| Final netlist against the RTL (sign-off rtl check) | every register and macro input matches | 8,837 of 40,797 registers and 1,596 of 2,286 macro inputs do not. On run p7 the check alone leaves 532 registers before cloning and 8,908 plus the 1,596 macro inputs after it; the part that cloning adds is a tool item (the check loses cloned registers' partners), with equiv on the final netlist and the rtl check on the placed database standing in; the 532 are the design's (write-buffer slots behind registers that synthesis re-encodes) | both whole sign-off runs, run p5; `signoff run --only rtl` on run p7's stage databases (`runs/p7_rebuild.rst`) |
+| Routing (sign-off routing check) | no open, short or rule violation, nothing above M7 | run p5: 0 of 241,077 nets open, 0 shorts, 0 violations. The detailed routes of runs p10 and p11 ended with no violation of their own; the check was not run on them | second whole sign-off run, run p5; the route stages of runs p10 and p11 |
+| DRC (sign-off deck) | no marker in a judged rule | run p10 as routed: passes (216 of 1,080 windows, no marker in a judged rule); not run on run p11. Run p8 as routed: 17 markers at the pin edge of `u_p3`; run p5: 259 V1.S.3 markers | `signoff run --only drc` on run p10 as routed (37.6 min); run p8; run p5 |
+| Final netlist against the RTL (sign-off rtl check) | every register and macro input matches | 8,837 of 40,797 registers and 1,596 of 2,286 macro inputs do not. On run p7 the check alone leaves 532 registers before cloning and 8,908 plus the 1,596 macro inputs after it; the part that cloning adds is a tool item (the check loses cloned registers' partners), with equiv on the final netlist and the rtl check on the placed database standing in; the 532 are the design's (write-buffer slots behind registers that synthesis re-encodes), and a `[[retimed]]` entry for those registers, tried on run p11's placed database, still left 528, so it is not kept | both whole sign-off runs, run p5; `signoff run --only rtl` on run p7's stage databases (`runs/p7_rebuild.rst`) and on run p11's placed database |
 | Planned size (`cells` in the limits) | at most 428,000 cells in synthesis (twice the planned 214,000) | 204,357 counted by the check (215,690 synthesized cells with buffers) | `signoff run --only size` on the netlist of 37f33b4 (run p7's synthesis, 2026-12-21) |
 | Function checks of sign-off | lock, design, bench, coverage, mutants | all pass; mutants 29 of 30 and 18 of 20 in control logic (survivors in `runs/mutants_07f068c.rst`), coverage passes | whole sign-off run on commit 07f068c (run p5), and `signoff run --only bench,coverage,mutants` on the RTL of 37f33b4 |
 | Reset, four-state | no control output unknown after reset | known from cycle 32 of reset on | `scripts/reset_xsim`, commit 07f068c |
