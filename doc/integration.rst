@@ -3,7 +3,7 @@ Integration notes
 
 ``ldpc_slice`` is delivered as a hard block: GDS, a LEF abstract, Liberty views at the SS, TT and FF corners (``ldpc_slice_slow.lib``, ``ldpc_slice_typical.lib`` and ``ldpc_slice_fast.lib``), the final netlist, DEF, SPEF, the clone list, the scan chain list and the SDC of each mode. ``make handoff`` writes them to ``build/handoff/`` with ``manifest.txt``, which gives each file's sha256, the commit and state of the checkout, and the flow build that the files came from. One SPEF serves all three corners, because the kit has a single set of extraction rules. The receive path instantiates sixteen copies, one per slice of the 49.7664 Gb/s stream. Ports, packets and registers are specified in "Interface of ldpc_slice", and these notes give what the chip needs around them.
 
-The block is not signed off. Run p8 is the first layout with the fixed outline and the present power grid that has been routed, and it has been finished as routed, without the ECO stage, for the checks quoted below. The only layout taken through a whole sign-off run is run p5's, which predates both. What is still open is listed under "Status".
+The block is not signed off. Run p11 is the latest layout on the fixed outline and the present power grid. It has been routed with no violation and finished as routed, without the ECO stage, for the checks quoted below. The only layout taken through a whole sign-off run is run p5's, which predates both. What is still open is listed under "Status".
 
 Physical
 --------
@@ -76,17 +76,17 @@ Clock and port budgets
 
 ``clk`` is the only functional clock, at 888 ps, with 27 ps of setup uncertainty and 10 ps of hold uncertainty in the block's SDC. Setup is timed at SS (0.63 V, 100 C) with 5% OCV, and hold at FF as well. The shift mode runs the same clock at 5.0 ns.
 
-Every port register is on the ungated clock, and port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip must therefore balance its clock to the distributor, the framer and the FFE against the block's insertion delay. We measured that delay with ``scripts/report_clock_tree`` on run p8's routed database, with parasitics extracted from its wires:
+Every port register is on the ungated clock, and port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip must therefore balance its clock to the distributor, the framer and the FFE against the block's insertion delay. We measured that delay with ``scripts/report_clock_tree`` on run p11's routed database, with its final SPEF:
 
 ======== ============================== =========== ===========
 Corner   Registers, earliest to latest  Mean        Skew
 ======== ============================== =========== ===========
-SS       332.2 to 422.7 ps              376.2 ps    90.5 ps
-TT       247.7 to 315.2 ps              280.4 ps    67.5 ps
-FF       199.8 to 254.3 ps              226.3 ps    54.5 ps
+SS       494.9 to 562.9 ps              529.4 ps    68.0 ps
+TT       370.4 to 429.8 ps              401.7 ps    59.3 ps
+FF       300.1 to 354.2 ps              329.0 ps    54.1 ps
 ======== ============================== =========== ===========
 
-These figures are from run p8 as routed, without the ECO stage. The final figures come with the Liberty views of the signed-off layout. On run p5, sign-off's clocks check found the port registers within its bound of the mean at every corner.
+These figures are from run p11 as routed, without the ECO stage. The tree stage has balanced the branches to a common latency since run p9, which put about 150 ps at SS onto run p8's insertion delay (332.2 to 422.7 ps) and took its skew from 90.5 to 68.0 ps. The final figures come with the Liberty views of the signed-off layout. On run p5, sign-off's clocks check found the port registers within its bound of the mean at every corner.
 
 Budgets in the functional mode, all counted from that mean:
 
@@ -103,7 +103,7 @@ Ports                                                    Input delay       Outpu
 ``scan_out``                                                               200 / 0 ps        4 fF
 ======================================================== ================= ================= ===============================
 
-An input delay is the part of the cycle that the chip may use before the pin, and an output delay is the part that the chip needs after it. For example, at SS on run p8 a sample must reach the ``smp_*`` pins within 376.2 + 360 = 736.2 ps of the edge at ``clk``. A minimum of 0 means that the chip's data must not change before the clock reaches the block's registers. ``clk`` is also driven by ``BUFx4_ASAP7_75t_L``. In the shift mode every port has 1,000 ps, a fifth of the period, with the same drivers and loads.
+An input delay is the part of the cycle that the chip may use before the pin, and an output delay is the part that the chip needs after it. For example, at SS on run p11 a sample must reach the ``smp_*`` pins within 529.4 + 360 = 889.4 ps of the edge at ``clk``. A minimum of 0 means that the chip's data must not change before the clock reaches the block's registers. ``clk`` is also driven by ``BUFx4_ASAP7_75t_L``. In the shift mode every port has 1,000 ps, a fifth of the period, with the same drivers and loads.
 
 ``flow/constraints/ldpc_slice.sdc`` takes the mean arrival from the sign-off command's ``/opt/signoff/sdc.tcl`` (``at_mean_arrival``). A chip flow without that file must replace it by a clock latency of the mean above.
 
@@ -147,30 +147,24 @@ The scan flops of ASAP7 have only an inverting output, so a chain inverts once a
 
 ``scan_en`` selects shift. It must be held at 0 in functional operation, and the sign-off modes hold it by case analysis (0 in ``func``, 1 in ``shift`` at 200 MHz). While it is 1 every clock gate is open and every SRAM's chip enable is held low, so the SRAMs are neither read nor written during shift. A change of ``scan_en`` is timed in neither sign-off mode. Its tree to about 40,000 scan flops does not settle within 888 ps (run p7's stage report, which times it at that period, misses by 518.6 ps on paths from ``scan_en`` to clock gates), so a capture cycle at the functional period is not supported. The margin at the shift period has not been measured.
 
-On run p5, ``scan_in[5]`` missed hold at SS by 12.0 ps at a lane register's scan input.
+On run p11 as routed, ``scan_in[13]`` misses hold by 20.0 ps at SS at a rotator register's scan input (run p5: ``scan_in[5]``, 12.0 ps).
 
 Status
 ------
 
-The block is not signed off. The second whole sign-off run on run p5's layout ended with SIGNOFF FAIL on three pending rows that had nothing left under them, and with today's pending list its verdict is OPEN. Run p8, on the fixed outline and the present grid, has been routed and judged as routed by single sign-off checks. Its ECO stage did not finish, so it has no repaired layout and no views have been handed off from it. Each item still open, and what it means for the chip:
+The block is not signed off. The second whole sign-off run on run p5's layout ended with SIGNOFF FAIL on three pending rows that had nothing left under them, and with today's pending list its verdict is OPEN. Run p11, on the fixed outline and the present grid, has been routed and judged as routed by single sign-off checks. The ECO stage has not run on it, so it has no repaired layout and no views have been handed off from it. Each item still open, and what it means for the chip:
 
 ========================== ==========================================================================================
 Item                       What it means for the chip
 ========================== ==========================================================================================
-``ldpc_slice:slack``       Run p8 as routed misses setup inside the block by 38.5 ps at SS (37 ends) and hold by
-                           9.4 ps at FF, and ``scan_in[3]`` misses hold at SS by 9.2 ps, so its views cannot close
-                           the chip at 888 ps yet. The ECO stage repaired both on extracted parasitics but did not
-                           finish routing.
-``ldpc_slice:drc``         Run p8 as routed has no V1.S.3 marker, but 17 markers in four spacing rules on M5, M6, V5
-                           and V6 at one SRAM pin edge, where detailed routing left its own violations. A chip DRC
-                           run would flag them.
-``ldpc_slice:electrical``  Run p8 as routed has 271 pins over the 320 ps slew limit at SS (worst 1,135 ps on
-                           clock-gate scan-enable pins), so its timing is not final there either.
-``ldpc_slice:clocks``      On run p5 one internal register's clock pin sees 75.7 ps of slew at TT against 60 ps.
-                           Nothing changes at the ports.
+``ldpc_slice:slack``       Run p11 as routed misses setup inside the block by 159.3 ps at SS (108 ends), on rotator
+                           paths into lane group 0, and hold by 18.1 ps at FF (267 ends), and ``scan_in[13]`` misses
+                           hold at SS by 20.0 ps, so its views cannot close the chip at 888 ps yet.
+``ldpc_slice:electrical``  Run p11 as routed has 216 pins over the 320 ps slew limit at SS (worst 869 ps on rotator
+                           copy registers' data pins), so its timing is not final there either.
 ``ldpc_slice:rtl``         Sign-off's comparison of the final netlist with the RTL does not close, mostly because the
                            check loses cloned registers. The final netlist is proven equal to the synthesized one and
                            passes the bench, so the netlist, not the RTL, is the model for gate-level work.
-``stage_balance``          The specification's stage balance inside the block is missed on run p8 as routed (three
+``stage_balance``          The specification's stage balance inside the block is missed on run p11 as routed (three
                            stages more than 20% of the period below the slowest). It has no effect at the ports.
 ========================== ==========================================================================================
