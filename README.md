@@ -63,6 +63,8 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make check-stage-balance`, `make stage-map` | stage balance of the routed block from the register map, and the map regenerated from the RTL |
 | `make signoff` | the whole sign-off run and the project's own checks |
 
+From a clean checkout, `make finish ECO=0` took 3 h 33 min on run p11 with eight threads, with two trial global routes beside it: synthesis 4 min, floorplan to the tree 21 min, the repair stage 17 min, global route 85 min, detailed route 72 min and finishing 14 min. The ECO stage has not yet run through on this block, and a whole sign-off run took 4 h 26 min on run p5, so `make signoff` is best run in two parts, `make finish` and then `make signoff`, which starts from the finished layout.
+
 ## Layout of the repository
 
 | Folder | Contents |
