@@ -157,9 +157,9 @@ The block is not signed off. The second whole sign-off run on run p5's layout en
 ========================== ==========================================================================================
 Item                       What it means for the chip
 ========================== ==========================================================================================
-``ldpc_slice:slack``       Run p11 as routed misses setup inside the block by 159.3 ps at SS (108 ends), on rotator
-                           paths into lane group 0, and hold by 18.1 ps at FF (267 ends), and ``scan_in[13]`` misses
-                           hold at SS by 20.0 ps, so its views cannot close the chip at 888 ps yet.
+``ldpc_slice:slack``       Run p12 as routed misses setup inside the block by 60.7 ps at SS (36 ends), and hold by
+                           17.0 ps at FF (34 ends), ``scan_in[13]`` first, which also misses hold at SS by 17.2 ps,
+                           so its views cannot close the chip at 888 ps yet.
 ``ldpc_slice:electrical``  Run p11 as routed has 216 pins over the 320 ps slew limit at SS (worst 869 ps on rotator
                            copy registers' data pins), so its timing is not final there either.
 ``ldpc_slice:rtl``         Sign-off's comparison of the final netlist with the RTL does not close, mostly because the

@@ -132,3 +132,34 @@ pass 2 s4   1,792      622.6 (below)
 =========== ========== ==================
 
 The floor is 748.6 ps. The layout picture is ``layout_p11_routed.png``.
+
+Run p12: the final route from placement estimates, detail-routed
+----------------------------------------------------------------
+
+Run p12 is run p11's global-route database routed again from scratch by the final step of the global-route stage as of commit 4cbccc1, run alone (a copy of that step: load the database, which estimates parasitics from placement, reserve the layers and call the stage's resistance-aware route), saved in ``/var/cache/etretat-ldpc/trials/rerouted``, then detail-routed by ``flow/route.tcl`` with eight threads from 00:31 UTC and finished as routed by ``flow/finish.tcl``. The whole stage as committed runs its repair before that step, so ``make groute`` on a new machine repeats the repair and may not give this database exactly; that has not been compared.
+
+Detailed routing took 65 minutes: 11 minutes of pin access and nine iterations (71,965 violations after the first, then 11,566, 9,578, 516, 36, 8, 4, 4 and 0), with 2,401,237 um of wire, 2,636,043 vias and a peak of 24.4 GB; no antenna violation. Finishing without the ECO stage took 7 minutes (no timing views) and the GDS under a minute.
+
+A session of its own read the finished layout with its SPEF at SS and ``scan_en`` at 0: the worst end is -60.7 ps, and 36 ends fail (TNS -0.64 ns), against -159.3 ps on run p11 as routed. The same start and end pairs on run p12's global-route database show what routing costs on these guides:
+
+============================================================================== ============ ======== =======
+Path (launching register to capturing pin)                                     Global route Routed   Lost
+============================================================================== ============ ======== =======
+write-select copy 128 to ``u_p5`` write data 93                                +10.7 ps     -60.7 ps 71.4 ps
+rotator 4 pass 2 ``g_low[12].copy[3]`` to group 0 lane 1 ``posterior_bits[4]`` +0.0 ps      -49.3 ps 49.3 ps
+rotator 4 pass 2 ``g_low[18].copy[3]`` to group 0 lane 6 ``posterior_bits[4]`` +39.1 ps     -37.1 ps 76.2 ps
+rotator 3 pass 2 ``g_high[7].copy[3]`` to ``coarse_s1[245]``                   +4.0 ps      -37.0 ps 41.0 ps
+rotator 3 pass 2 ``coarse_s1[224]`` to group 0 ``posterior[217]``              +50.9 ps     -27.5 ps 78.4 ps
+============================================================================== ============ ======== =======
+
+So with the long nets kept high, the final route is worth about 100 ps of routed setup on this netlist, and detailed routing still costs 26 to 78 ps on the worst paths, as on runs p5, p8 and p10 (71 to 90 ps). The 80 ps setup margin at global route covers that loss only where the repair reaches it, and it ended with 1,833 ends inside the margin.
+
+``signoff run signoff/ldpc_slice.toml --only slack,electrical -D flow=FOLDER -j 4 --out FOLDER/out_timing`` on run p12's finished layout (34 min) read setup -60.7 ps at SS in func (36 of 85,375 ends, TNS -0.64 ns, from write-select copy 128 to ``u_p5``'s write data 93), equal to the own reading; TT and FF meet setup. Hold misses by 17.2 ps at SS (2 ends), 18.5 ps at TT (3 ends) and 17.0 ps at FF (34 ends, TNS -0.07 ns), ``scan_in[13]`` first at every corner, in both modes. Slew: 225, 147 and 136 pins over 320 ps at SS, TT and FF, worst 886 ps at the data pins of rotator 3's pass-1 ``g_high[22]`` and ``g_high[23]`` copy registers. The drc and clocks checks were not run on it. ``scripts/check_stage_balance`` fails as on run p11: pass 2 s3 slowest at 915.8 ps, pass 1 s2 (718.5), pass 1 s4 (686.5) and pass 2 s4 (623.9 ps) below the 738.2 ps floor. Its placement is run p11's, so ``layout_p11_routed.png`` shows it too.
+
+Next
+----
+
+- Run the global-route stage as committed (repair, then the final route from placement estimates) and detailed routing, about 2.6 hours from the repair database, so that the layout that the ECO stage starts from comes from committed scripts, and compare it with run p12.
+- Run the ECO stage on that routed database, for the 26 to 78 ps that detailed routing still costs on the worst paths, the hold misses at FF (rotator copies into ``coarse_s1``) and the slew pins.
+- ``scan_in[13]`` misses hold at SS in sign-off by 20 ps, although the stages keep 10 ps of hold on every end. Sign-off times the port from the early arrival of one reference register (494.7 ps at SS) to a rotator register clocked late (571.4 ps), with two cells between them. Whether the flow's constraints pick the same reference register and corner was not read.
+- The stage-balance check's figures move with the failing ends (pass 2 s3 over the period here), so it can pass only once setup is met.

@@ -2,11 +2,11 @@
 
 `ldpc_slice` is one downstream LDPC decoder slice of a 50G-PON ONU receiver, implemented as a flat ASAP7 block at 1.125 GHz (888 ps) with ten SRAM macros. It maps FFE samples to 4-bit channel LLRs with a context-dependent quadratic, decodes each 17,280-bit codeword of the LDPC(17280, 14592) code with four iterations of layered offset min-sum on 64 check-node lanes, and sends the information bits out at a fixed latency. An estimator refits the mapper coefficients from the decoded traffic and sends level targets back to the FFE.
 
-The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The last whole sign-off run (run p5's layout, second run, `runs/p5_signoff.rst`) completed with SIGNOFF FAIL on three pending rows that had nothing left under them; with the list as it now stands its verdict is OPEN. The current layout is run p11 (`runs/p11_rebuild.rst`, commit af834d5): the RTL of 37f33b4 rebuilt from synthesis on the fixed outline, with hold repaired to 10 ps after the tree and at global route. Its detailed route ended with no violation. It was finished without the ECO stage, so its setup (-159.3 ps at SS), hold (-18.1 ps at FF) and slew figures below are of the layout as routed, from `--only` checks, not from a whole sign-off run. Its final global route had put the nets of the repaired paths back on the lower layers (-77.4 ps at global route after a repair that had ended at +6.5 ps); the stage now estimates parasitics from placement before that route (commit 4cbccc1), which read -1.7 ps on the same netlist. The ECO stage, which routes every net again from the guides since commit ea2eae0, has not yet run.
+The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The last whole sign-off run (run p5's layout, second run, `runs/p5_signoff.rst`) completed with SIGNOFF FAIL on three pending rows that had nothing left under them; with the list as it now stands its verdict is OPEN. The current layout is run p12 (`runs/p11_rebuild.rst`): the RTL of 37f33b4 rebuilt from synthesis on the fixed outline (run p11, commit af834d5, hold repaired to 10 ps after the tree and at global route), whose final global route was done again from scratch as the stage now does it, with parasitics estimated from placement (commit 4cbccc1, run alone on run p11's database), and detail-routed with no violation. It was finished without the ECO stage, so its setup (-60.7 ps at SS), hold (-17.0 ps at FF) and slew figures below are of the layout as routed, from `--only` checks, not from a whole sign-off run. Run p11, routed on the stage's earlier final route, read -159.3 ps. The ECO stage, which routes every net again from the guides since commit ea2eae0, has not yet run.
 
 ![Layout of run p11, as routed](runs/layout_p11_routed.png)
 
-Run p11 as routed and finished without the ECO stage: the posterior SRAMs in mirrored pairs along the north edge with the rotators in their channels, the check-state SRAMs on the east edge, the decoded-bit and histogram SRAMs in the south corners, the eight lane groups in columns under the posterior row, registers in red, and the monitor keep-out at 40% of the width and a third of the height. Wires and fill are not drawn.
+Run p11 as routed (run p12 has the same placement) and finished without the ECO stage: the posterior SRAMs in mirrored pairs along the north edge with the rotators in their channels, the check-state SRAMs on the east edge, the decoded-bit and histogram SRAMs in the south corners, the eight lane groups in columns under the posterior row, registers in red, and the monitor keep-out at 40% of the width and a third of the height. Wires and fill are not drawn.
 
 ## Targets and measured results
 
@@ -16,12 +16,12 @@ Run p11 as routed and finished without the ECO stage: the posterior SRAMs in mir
 | Codeword latency (last beat to first byte) | at most 6,200 cycles, identical | 5,610, spread 0 | signoff bench, run `workload`, commit 07f068c |
 | Mapper latency (port to write buffer) | at most 9 cycles | 4 | latency monitor in the RTL, signoff bench, commit 07f068c |
 | Sustained run at 128 lanes | 6,000 interval, fixed latency | 6,000, latency 4,536, spread 0 | `tests/run_bench_128.sh`, commit 3501b49 |
-| Clock, setup at SS with OCV | 888 ps, slack 0 or more | run p11 as routed: -159.3 ps, 108 ends, TNS -4.74 ns; TT and FF met. The worst path runs from a rotator 3 copy register to a pass-2 posterior register of lane group 0, on wires that the final global route had put on the lower layers (fixed in commit 4cbccc1, not yet routed through the stage). Run p10 as routed: -176.3 ps; run p5 (last whole run): -290.9 ps | `signoff run --only slack` on run p11 as routed, without the ECO stage (`runs/p11_rebuild.rst`); run p10; run p5 |
-| Hold at FF | slack 0 or more | run p11 as routed: -18.1 ps at FF (267 ends, rotator copies into `coarse_s1` after `scan_in[13]`), -20.0 ps at SS and -20.1 ps at TT from `scan_in[13]` (2 ends), in both modes; run p10: -3.7 ps at FF (8 ends) | `signoff run --only slack` on run p11 as routed; run p10 |
-| Slew (sign-off electrical) | 320 ps at every pin | run p11 as routed: 216 pins over at SS, 161 at TT, 139 at FF, worst 869 ps at the data pins of rotator 3's pass-1 copy registers. Run p10: 289 / 194 / 187, worst 1,158 ps | `signoff run --only electrical` on run p11 as routed; run p10 |
+| Clock, setup at SS with OCV | 888 ps, slack 0 or more | run p12 as routed: -60.7 ps, 36 ends, TNS -0.64 ns; TT and FF met. The worst path runs from a write-select copy register to `u_p5`'s write data. Run p11 as routed (final global route before commit 4cbccc1): -159.3 ps; run p10: -176.3 ps; run p5 (last whole run): -290.9 ps | `signoff run --only slack` on run p12 as routed, without the ECO stage (`runs/p11_rebuild.rst`); runs p11, p10, p5 |
+| Hold at FF | slack 0 or more | run p12 as routed: -17.0 ps at FF (34 ends), -17.2 ps at SS (2 ends) and -18.5 ps at TT (3 ends), `scan_in[13]` first at every corner, in both modes; run p11: -18.1 ps at FF (267 ends) | `signoff run --only slack` on run p12 as routed; run p11 |
+| Slew (sign-off electrical) | 320 ps at every pin | run p12 as routed: 225 pins over at SS, 147 at TT, 136 at FF, worst 886 ps at the data pins of rotator 3's pass-1 copy registers. Run p11: 216 / 161 / 139 | `signoff run --only electrical` on run p12 as routed; run p11 |
 | Scan shift through every chain | every chain shifts | 16 chains, 40,616 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the final netlist of run p5 |
 | Clock tree (own report) | no limit of its own | run p11 as routed, with the final SPEF: registers 494.9 to 562.9 ps at SS (skew 68.0 ps), TT 370.4 to 429.8 ps (59.3), FF 300.1 to 354.2 ps (54.1); SRAMs 1.7 to 40.4 ps before the register mean at SS. Run p10 as routed: skew 68.5 ps at SS | `scripts/report_clock_tree` on run p11's final database |
-| Stage balance after routing | within 20% | missed: slowest stage pass 2 s3 at 926.2 ps (it holds failing ends); pass 1 s2 731.9, pass 1 s4 690.2 and pass 2 s4 622.6 ps are below the 748.6 ps floor | `scripts/check_stage_balance` on run p11 as routed, without the ECO stage |
+| Stage balance after routing | within 20% | missed: slowest stage pass 2 s3 at 915.8 ps (it holds failing ends); pass 1 s2 718.5, pass 1 s4 686.5 and pass 2 s4 623.9 ps are below the 738.2 ps floor | `scripts/check_stage_balance` on run p12 as routed (run p11: the same three stages) |
 | Fanout after placement | at most 24 loads | 41,062 registers within 24, 510 clones | `scripts/check_fanout` on run p11's cloning database (run p8's gave the same) |
 | SLVT share | at most 25% of cells | 0.76% of 234,385 cells | `scripts/check_vt_mix` on run p11 as routed, without the ECO stage |
 | Static IR drop | at most 3% per rail | run p8 (grid with M2 rails, M5 at 10.8 um): VDD 2.23%, VSS 1.85%, the ir check passes. Run p5 (old grid): VDD 1.91%, VSS 1.88%. Both fed at the 481 points where the chip's M8 straps cross the M7 pins, SRAMs at the specification's power, so an estimate | `signoff run --only ir` on run p8 as routed (`runs/p8_grid.rst`); sign-off ir check, run p5 |
