@@ -4,21 +4,33 @@
 # that change move, and only the nets on their pins get new guides; the
 # detailed route then starts again from all the guides.
 
+# Every corner of sign-off is loaded: on run p12 as routed, sign-off read
+# hold at TT (-18.5 ps) worse than at FF (-17.0 ps) on a scan input.
+set ::env(CORNERS) {slow typical fast}
 source flow/common.tcl
 source flow/steps.tcl
-load_stage route 1
 
-set block [ord::get_db_block]
-
-# Extracted parasitics
+# Extracted parasitics, then the constraints
 # The SPEF comes from a session of its own (flow/extract.tcl), since
 # extraction rewrites the routed wires. The kit has one set of extraction
 # rules, so one SPEF serves every corner. It is read once for each corner,
 # since OpenSTA keeps parasitics by corner.
+# The SDC is read after the SPEF, so that the port budgets count from the
+# register nearest the mean clock arrival on the extracted layout, as in
+# sign-off. On run p12 the routed layout's SDC still named the reference
+# register chosen on placement estimates after the tree, and sign-off, which
+# chose another, read -17.0 ps of hold at FF from scan_in[13].
+read_db $build/route.odb
+set_dont_use $dont_use
+apply_parasitic_settings
 foreach corner $corners {
   read_spef -corner $corner $build/route.spef
 }
+set ::clock_tree_built 1
+read_sdc $sdc_file
 report_stage eco_before
+
+set block [ord::get_db_block]
 
 # Cells and nets as routed: master and location of each cell, and the
 # pins of each signal net
@@ -62,6 +74,7 @@ repair_setup_functional -skip_buffer_removal -setup_margin 10
 # Hold with scan_en free, by the hold patch (flow/steps.tcl), which
 # checks setup at SS after each step, in up to four rounds
 repair_hold_by_patch eco_hold 4
+report_stage eco_repaired
 
 # Only new and resized cells are legalized; every other placed cell is
 # locked in place meanwhile. They keep a site free on each side, so that no
