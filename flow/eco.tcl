@@ -20,9 +20,16 @@ source flow/steps.tcl
 # sign-off. On run p12 the routed layout's SDC still named the reference
 # register chosen on placement estimates after the tree, and sign-off, which
 # chose another, read -17.0 ps of hold at FF from scan_in[13].
+# Every net first gets parasitics from its global route, and the SPEF then
+# replaces them on the routed nets. A net that a repair changes is estimated
+# again from its new global route. On run p13 the repairs read the nets that
+# they had changed with no wire at all (EST-0027), passed with +10.6 ps, and
+# the routed result read -757.1 ps on a net of 105.7 fF to a new buffer.
 read_db $build/route.odb
 set_dont_use $dont_use
 apply_parasitic_settings
+route_global_incremental start
+estimate_parasitics -global_routing
 foreach corner $corners {
   read_spef -corner $corner $build/route.spef
 }
@@ -60,7 +67,6 @@ foreach net [$block getNets] {
 # pins, on wires of about 210 um: none were over the limit after that
 # stage's electrical repair, and these were after its timing repairs and
 # reroutes.
-route_global_incremental start
 repair_design
 
 # Slew on long wires
@@ -169,9 +175,20 @@ foreach net [dict values $nets] {
   }
 }
 puts [format "ECO: %d cells new, resized or moved; %d nets to route again" $cells [dict size $nets]]
-# Not resistance-aware: only the nets that lost their wires are routed
-# again globally (flow/steps.tcl)
-route_global_incremental end -congestion_report_file $build/reports/congestion_eco.rpt -verbose
+# Only the nets that lost their wires are routed again globally, and
+# resistance-aware as in the global-route stage, so that a long critical net
+# keeps the upper layers that its first route gave it. On run p13 the plain
+# incremental route took a net of twelve loads from M5 and M6 to M2 and M3
+# (98.7 fF), and a path through it read -670.2 ps as routed.
+set_case_analysis 0 [get_ports scan_en]
+route_global_incremental end -resistance_aware -critical_nets_percentage 10 \
+  -congestion_report_file $build/reports/congestion_eco.rpt -verbose
+unset_case_analysis [get_ports scan_en]
+set layers [dict create]
+foreach net [dict values $nets] {
+  foreach guide [$net getGuides] { dict incr layers [[$guide getLayer] getName] }
+}
+puts "ECO: guides of the nets routed again, by layer: [lsort -stride 2 $layers]"
 global_connect
 
 # Every signal wire is then taken off and detailed routing starts again
