@@ -20,16 +20,18 @@ source flow/steps.tcl
 # sign-off. On run p12 the routed layout's SDC still named the reference
 # register chosen on placement estimates after the tree, and sign-off, which
 # chose another, read -17.0 ps of hold at FF from scan_in[13].
-# Every net first gets parasitics from its global route, and the SPEF then
-# replaces them on the routed nets. A net that a repair changes is estimated
-# again from its new global route. On run p13 the repairs read the nets that
-# they had changed with no wire at all (EST-0027), passed with +10.6 ps, and
-# the routed result read -757.1 ps on a net of 105.7 fF to a new buffer.
+# Every net first gets parasitics estimated from placement, and the SPEF
+# then replaces them on the routed nets, so that a net that a repair changes
+# is estimated again from placement. On run p13 the repairs read the nets
+# that they had changed with no wire at all (EST-0027), passed with +10.6 ps,
+# and the routed result read -757.1 ps on a net of 105.7 fF to a new buffer.
+# Estimates from the global routes stop repair_design here (RSZ-0074), since
+# the guides read back from the database miss some pins.
 read_db $build/route.odb
 set_dont_use $dont_use
 apply_parasitic_settings
 route_global_incremental start
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build/route.spef
 }
