@@ -70,10 +70,12 @@ The lanes register lane cycle *j* of that block in three stages, the first at ed
 ======== =========================================================== ==============================================================
 Register Pass-1 lane                                                 Pass-2 lane
 ======== =========================================================== ==============================================================
-stage 2  least magnitude of the other edges and sign of ``R_old``    ``R_old`` as a signed value, magnitude and parity of ``R_new``
-stage 3  ``Q``                                                       ``Q``, and ``R_new`` as a signed value
+stage 2  magnitude and sign of ``R_old``                             ``R_old`` as a signed value, magnitude and parity of ``R_new``
+stage 3  ``Q`` before its clamp to ±31                               ``Q`` before its clamp, magnitude and parity of ``R_new``
 stage 4  min1, min2, idx and parity of the check, updated with ``Q`` ``P_new`` of the written row
 ======== =========================================================== ==============================================================
+
+Stage 3 only subtracts, because the posteriors reach it from the rotator's registers over the longest wires of the lane band. Pass 2 clamps ``Q`` in stage 4, where it also gives ``R_new`` its sign and adds it. Pass 1 never clamps ``Q``, since the clamp changes neither ``min(abs(Q), 15)`` nor the sign of ``Q``.
 
 Stage 2 reads the check state of the layer. Pass 1 opens a layer only once its last state row has been read, or its zero state set, so the last state plane loads at least one edge before the first window of the layer reaches stage 2, and a hand-over to pass 2 comes at least two edges before the first pass-2 window. Each lane group asserts that no plane load or hand-over meets a window in stage 2.
 

@@ -73,26 +73,23 @@ package ldpc_decoder_pkg;
     return negative ? 5'(-{1'b0, magnitude}) : {1'b0, magnitude};
   endfunction
 
-  // Posterior less a signed message, clamped to -31..31
-  function automatic logic [5:0] subtract_message(logic [5:0] value, logic [4:0] message);
-    logic signed [6:0] difference;
-    difference = $signed({value[5], value}) - $signed({{2{message[4]}}, message});
-    if (difference > 7'sd31)
+  // Posterior less a signed message, in 7 bits and not clamped
+  function automatic logic [6:0] subtract_message(logic [5:0] value, logic [4:0] message);
+    return {value[5], value} - {{2{message[4]}}, message};
+  endfunction
+
+  // Clamp of a 7-bit sum to -31..31
+  function automatic logic [5:0] clamp_posterior(logic [6:0] value);
+    if (value[6] == 1'b0 && value[5] == 1'b1)
       return 6'd31;
-    if (difference < -7'sd31)
+    if (value[6] == 1'b1 && value[5:0] <= 6'h20)
       return 6'h21;
-    return difference[5:0];
+    return value[5:0];
   endfunction
 
   // Posterior plus a signed message, clamped to -31..31
   function automatic logic [5:0] add_message(logic [5:0] value, logic [4:0] message);
-    logic signed [6:0] sum;
-    sum = $signed({value[5], value}) + $signed({{2{message[4]}}, message});
-    if (sum > 7'sd31)
-      return 6'd31;
-    if (sum < -7'sd31)
-      return 6'h21;
-    return sum[5:0];
+    return clamp_posterior({value[5], value} + {{2{message[4]}}, message});
   endfunction
 
 endpackage

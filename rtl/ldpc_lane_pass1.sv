@@ -1,6 +1,6 @@
 // Pass-1 lane: checks i, i + LANES, ... of the pass-1 layer. Stage 2 selects the old state of
-// the window and takes the least magnitude of the other edges and the sign of R_old from it,
-// stage 3 forms Q = P - R_old, and stage 4 folds min(|Q|, 15) and the sign of Q into the new state.
+// the window and takes the magnitude and sign of R_old from it, stage 3 forms Q = P - R_old,
+// and stage 4 folds min(|Q|, 15) and the sign of Q into the new state.
 module ldpc_lane_pass1
   import ldpc_decoder_pkg::*;
 #(
@@ -50,7 +50,7 @@ module ldpc_lane_pass1
   logic [STATE_BITS-1:0] old_selected;
   check_state old_current;
   logic       old_sign;
-  logic [3:0] least_s2;
+  logic [3:0] old_magnitude_s2;
   logic       negative_s2;
   logic       first_s2;
 
@@ -64,18 +64,21 @@ module ldpc_lane_pass1
   assign old_sign = |(sign_bits & window_select);
 
   always_ff @(posedge clk_window) begin
-    least_s2 <= other_least(old_current.min1, old_current.min2, old_current.index, index_q);
+    old_magnitude_s2 <= message_magnitude(old_current.min1, old_current.min2, old_current.index, index_q);
     negative_s2 <= old_current.parity ^ old_sign;
     first_s2 <= window_first;
   end
 
   // Stage 3
-  logic [5:0] q_s3;
+  // Q stays unclamped, since the clamp to -31..31 changes neither min(|Q|, 15) nor the sign.
+  // The posterior reaches this stage over a long wire from the rotator, so only the
+  // subtraction follows it here.
+  logic [6:0] q_s3;
   (* keep *) logic first_min_s3;
   (* keep *) logic first_rest_s3;
 
   always_ff @(posedge clk_q) begin
-    q_s3 <= subtract_message(posterior, signed_message(offset_least(least_s2), negative_s2));
+    q_s3 <= subtract_message(posterior, signed_message(old_magnitude_s2, negative_s2));
     first_min_s3 <= first_s2;
     first_rest_s3 <= first_s2;
   end
@@ -85,7 +88,7 @@ module ldpc_lane_pass1
   check_state stored;
   check_state current;
   check_state updated;
-  logic [5:0] absolute;
+  logic [6:0] absolute;
   logic [3:0] magnitude;
   logic       negative;
 
@@ -94,9 +97,9 @@ module ldpc_lane_pass1
   assign current.min2 = first_min_s3 ? STATE_INIT.min2 : stored.min2;
   assign current.index = first_rest_s3 ? STATE_INIT.index : stored.index;
   assign current.parity = first_rest_s3 ? STATE_INIT.parity : stored.parity;
-  assign negative = q_s3[5];
-  assign absolute = negative ? 6'(-q_s3) : q_s3;
-  assign magnitude = absolute > 6'd15 ? 4'd15 : absolute[3:0];
+  assign negative = q_s3[6];
+  assign absolute = negative ? 7'(-q_s3) : q_s3;
+  assign magnitude = absolute > 7'd15 ? 4'd15 : absolute[3:0];
 
   always_comb begin
     updated = current;

@@ -1,7 +1,7 @@
 // Pass-2 lane: forms Q again from the old state, adds the message of the new state and
 // holds the new posteriors and signs of its checks until the row is written back. Stage 2
 // selects both states of the window and forms R_old and the magnitude of R_new, stage 3 forms
-// Q and the signed R_new, and stage 4 adds them.
+// Q before its clamp, and stage 4 clamps Q, signs R_new and adds them.
 module ldpc_lane_pass2
   import ldpc_decoder_pkg::*;
 #(
@@ -81,21 +81,26 @@ module ldpc_lane_pass2
   end
 
   // Stage 3
-  logic [5:0] q_value;
-  logic [5:0] q_s3;
-  logic [4:0] new_message_s3;
-
-  assign q_value = subtract_message(posterior, old_message_s2);
+  // The posterior comes over a long wire from the rotator, so this stage only subtracts and
+  // the clamp of Q waits for stage 4.
+  logic [6:0] q_s3;
+  logic [3:0] new_magnitude_s3;
+  logic       new_parity_s3;
 
   always_ff @(posedge clk_q) begin
-    q_s3 <= q_value;
-    new_message_s3 <= signed_message(new_magnitude_s2, new_parity_s2 ^ q_value[5]);
+    q_s3 <= subtract_message(posterior, old_message_s2);
+    new_magnitude_s3 <= new_magnitude_s2;
+    new_parity_s3 <= new_parity_s2;
   end
 
   // Stage 4
+  logic [5:0] q_value;
+  logic [4:0] new_message;
   logic [5:0] posterior_new;
 
-  assign posterior_new = add_message(q_s3, new_message_s3);
+  assign q_value = clamp_posterior(q_s3);
+  assign new_message = signed_message(new_magnitude_s3, new_parity_s3 ^ q_s3[6]);
+  assign posterior_new = add_message(q_value, new_message);
 
   for (genvar q = 0; q < H; q++) begin : g_row
     logic [5:0] posterior_s4;
@@ -103,7 +108,7 @@ module ldpc_lane_pass2
 
     always_ff @(posedge clk_row[q]) begin
       posterior_s4 <= posterior_new;
-      sign_s4 <= q_s3[5];
+      sign_s4 <= q_s3[6];
     end
 
     assign row_posterior[q] = posterior_s4;
