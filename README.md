@@ -21,7 +21,7 @@ Run p11 as routed (run p12 has the same placement) and finished without the ECO 
 | Slew (sign-off electrical) | 320 ps at every pin | run p12 as routed: 225 pins over at SS, 147 at TT, 136 at FF, worst 886 ps at the data pins of rotator 3's pass-1 copy registers. Run p11: 216 / 161 / 139 | `signoff run --only electrical` on run p12 as routed; run p11 |
 | Scan shift through every chain | every chain shifts | 16 chains, 40,616 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the final netlist of run p5 |
 | Clock tree (own report) | no limit of its own | run p11 as routed, with the final SPEF: registers 494.9 to 562.9 ps at SS (skew 68.0 ps), TT 370.4 to 429.8 ps (59.3), FF 300.1 to 354.2 ps (54.1); SRAMs 1.7 to 40.4 ps before the register mean at SS. Run p10 as routed: skew 68.5 ps at SS | `scripts/report_clock_tree` on run p11's final database |
-| Stage balance after routing | within 20% | missed: slowest stage pass 2 s3 at 915.8 ps (it holds failing ends); pass 1 s2 718.5, pass 1 s4 686.5 and pass 2 s4 623.9 ps are below the 738.2 ps floor | `scripts/check_stage_balance` on run p12 as routed (run p11: the same three stages) |
+| Stage balance after routing | within 20% | missed: slowest stage pass 2 s3 at 915.8 ps (it holds failing ends); pass 1 s2 718.5, pass 1 s4 686.5 and pass 2 s4 623.9 ps are below the 738.2 ps floor | `scripts/check_stage_balance` on run p12 as routed (run p11: the same three stages); the lanes were rebalanced at synthesis on commit 1915937 and are not yet routed (`runs/stage_rebalance_synthesis.rst`) |
 | Fanout after placement | at most 24 loads | 41,062 registers within 24, 510 clones | `scripts/check_fanout` on run p11's cloning database (run p8's gave the same) |
 | SLVT share | at most 25% of cells | 0.76% of 234,385 cells | `scripts/check_vt_mix` on run p11 as routed, without the ECO stage |
 | Static IR drop | at most 3% per rail | run p8 (grid with M2 rails, M5 at 10.8 um): VDD 2.23%, VSS 1.85%, the ir check passes. Run p5 (old grid): VDD 1.91%, VSS 1.88%. Both fed at the 481 points where the chip's M8 straps cross the M7 pins, SRAMs at the specification's power, so an estimate | `signoff run --only ir` on run p8 as routed (`runs/p8_grid.rst`); sign-off ir check, run p5 |
@@ -30,7 +30,7 @@ Run p11 as routed (run p12 has the same placement) and finished without the ECO 
 | DRC (sign-off deck) | no marker in a judged rule | run p10 as routed: passes (216 of 1,080 windows, no marker in a judged rule); not run on runs p11 and p12. Run p8 as routed: 17 markers at the pin edge of `u_p3`; run p5: 259 V1.S.3 markers | `signoff run --only drc` on run p10 as routed (37.6 min); run p8; run p5 |
 | Final netlist against the RTL (sign-off rtl check) | every register and macro input matches | 8,837 of 40,797 registers and 1,596 of 2,286 macro inputs do not. On run p7 the check alone leaves 532 registers before cloning and 8,908 plus the 1,596 macro inputs after it; the part that cloning adds is a tool item (the check loses cloned registers' partners), with equiv on the final netlist and the rtl check on the placed database standing in; the 532 are the design's (write-buffer slots behind registers that synthesis re-encodes), and a `[[retimed]]` entry for those registers, tried on run p11's placed database, still left 528, so it is not kept | both whole sign-off runs, run p5; `signoff run --only rtl` on run p7's stage databases (`runs/p7_rebuild.rst`) and on run p11's placed database |
 | Planned size (`cells` in the limits) | at most 428,000 cells in synthesis (twice the planned 214,000) | 204,357 counted by the check (215,690 synthesized cells with buffers) | `signoff run --only size` on the netlist of 37f33b4 (run p7's synthesis, 2026-12-21) |
-| Function checks of sign-off | lock, design, bench, coverage, mutants | all pass; mutants 29 of 30 and 18 of 20 in control logic (survivors in `runs/mutants_07f068c.rst`), coverage passes | whole sign-off run on commit 07f068c (run p5), and `signoff run --only bench,coverage,mutants` on the RTL of 37f33b4 |
+| Function checks of sign-off | lock, design, bench, coverage, mutants | all pass; mutants 29 of 30 and 18 of 20 in control logic (survivors in `runs/mutants_07f068c.rst`), coverage passes | whole sign-off run on commit 07f068c (run p5), and `signoff run --only bench,coverage,mutants` on the RTL of 37f33b4 and of 1915937 (the same three survivors) |
 | Reset, four-state | no control output unknown after reset | known from cycle 32 of reset on | `scripts/reset_xsim`, commit 07f068c |
 
 ## Outline and RTL freeze
@@ -45,7 +45,7 @@ The outline is fixed at 396.90 x 264.60 um (105,020 um2, the specification's goa
 | Die area | 106,310 um2 | 105,020 um2 |
 | Core area | 103,453 um2 at 50.0% | 102,181 um2 at 49.9% |
 
-RTL freeze was declared at commit 07f068c. Run p5's stage-balance check then failed (mapper s3, pass 1 s2 and pass 2 s2 more than 20% of the period below pass 1 s3, `runs/p5_signoff.rst`), and that report is the reason for the one change since: pass 1 and pass 2 select their check state in stage 2, and the mapper registers its rounded LLR in stage 3 (merge 37f33b4). The stage count, the schedule and the latency figures are unchanged, and bench, coverage and mutants pass on it. RTL freeze is declared again at 37f33b4, whose outline above is the one to add to the limits as the goal on die area. The earlier candidate, regrouping the write buffer's clock gates, was met in the tree stage instead (`runs/p3_split_gates.rst`). From here on an RTL change needs a reason from a report, a review or a failing test.
+RTL freeze was declared at commit 07f068c. Run p5's stage-balance check then failed (mapper s3, pass 1 s2 and pass 2 s2 more than 20% of the period below pass 1 s3, `runs/p5_signoff.rst`), and that report is the reason for the one change since: pass 1 and pass 2 select their check state in stage 2, and the mapper registers its rounded LLR in stage 3 (merge 37f33b4). The stage count, the schedule and the latency figures are unchanged, and bench, coverage and mutants pass on it. RTL freeze is declared again at 37f33b4, whose outline above is the one to add to the limits as the goal on die area. The earlier candidate, regrouping the write buffer's clock gates, was met in the tree stage instead (`runs/p3_split_gates.rst`). From here on an RTL change needs a reason from a report, a review or a failing test. Run p12's stage-balance miss is the reason for the next one: stage 3 of each lane now only subtracts `R_old` from the posterior, and the clamp of `Q`, the signing of `R_new` and pass 1's offset move to the neighbouring stages (commit 1915937, `runs/stage_rebalance_synthesis.rst`). The stage count, the schedule, the latency figures and the outputs are unchanged.
 
 ## Tools
 
