@@ -91,3 +91,24 @@ Not run
 -------
 
 The new RTL has not been placed or routed, so ``scripts/check_stage_balance`` has not been run on it and the stage-balance row in ``signoff/pending`` stands. Sign-off's equiv, rtl and gatesim checks were not run on the new netlist. ``make -f tests/unit/decoder/Makefile lint`` stops on three unused parameters of ``ldpc_code_pkg``, as it does on 9816325.
+
+Layout (run p15)
+----------------
+
+The rebalanced RTL was built from synthesis with the flow of the main line (``make groute`` in a worktree of its own, at the merge 6047164's flow scripts, whose stages up to global route are those of commit 4cbccc1), beside runs p13 and p14. Synthesis to the tree took 33 minutes, the repair stage 10 and the global-route stage 69, on a loaded machine.
+
+=================================================== ==================== =====================
+Point                                               Run p11 (37f33b4)    Run p15 (1915937)
+=================================================== ==================== =====================
+Setup repair after the tree (``scan_en`` 0)         -138.6 to -23.7 ps   -185.5 to +1.3 ps
+Hold-patch cells after the tree                     7,613                6,753
+Setup repair at global route, start and end         -127.5 to +6.5 ps    -51.1 to +71.9 ps
+Final global route (SS, ``scan_en`` 0)              -77.4 ps (1)         -86.0 ps, 6 ends
+Slew pins at global route                           135 (2)              44
+Overflow                                            0                    0
+Cell area at global route                           34,278 um2           34,051 um2
+=================================================== ==================== =====================
+
+(1) Run p11's final route before commit 4cbccc1; run p12's, after it, read -1.7 ps. (2) The committed stage's own rerun of run p11's repair database.
+
+All six ends of the final route's miss start at one register, rotator 3's pass-2 ``g_low[14].copy[3]``, and end at group 0's pass-2 posterior registers 213 to 220; the next path has +11.8 ps. These are read with ``scan_en`` at 0 on global-route parasitics in a session of its own. Detailed routing of run p15 started once run p14's ECO had left detailed routing; the stage-balance check has not yet run on it.
