@@ -44,7 +44,7 @@ Both nets were changed by the ECO (a slew-patch buffer, and a ``repair_design`` 
 
 The stage therefore changed twice more (commits b7dbb9d and f5779ad): every net first gets parasitics estimated from placement and the SPEF then replaces them, so that a net that a repair changes is timed on an estimate and not on nothing, and the incremental route of the changed nets is resistance-aware, as the global-route stage's first route is. Estimates from the global routes read back from the database were tried first and stopped ``repair_design`` (RSZ-0074, a route to 15 of a net's 16 pins).
 
-Own checks on run p13: Vt mix passes (SLVT 0.79% of 234,872 cells); stage balance fails with pass 2 s3 at 954.3 ps and pass 1 s4 (685.3 ps) and pass 2 s4 (620.7 ps) below the 776.7 ps floor.
+Sign-off's drc check passes on run p13 (3 of 3 items, 216 of 1,080 windows, 59 min at ``-j 2``), so the detailed route of the ECO stage from the guides gives a clean layout. Own checks on run p13: Vt mix passes (SLVT 0.79% of 234,872 cells); stage balance fails with pass 2 s3 at 954.3 ps and pass 1 s4 (685.3 ps) and pass 2 s4 (620.7 ps) below the 776.7 ps floor.
 
 Run p12 and make
 ----------------
