@@ -16,18 +16,18 @@ Run p11 as routed (run p12 has the same placement) and finished without the ECO 
 | Codeword latency (last beat to first byte) | at most 6,200 cycles, identical | 5,610, spread 0 | signoff bench, run `workload`, commit 07f068c |
 | Mapper latency (port to write buffer) | at most 9 cycles | 4 | latency monitor in the RTL, signoff bench, commit 07f068c |
 | Sustained run at 128 lanes | 6,000 interval, fixed latency | 6,000, latency 4,536, spread 0 | `tests/run_bench_128.sh`, commit 3501b49 |
-| Clock, setup at SS with OCV | 888 ps, slack 0 or more | run p12 as routed: -60.7 ps, 36 ends, TNS -0.64 ns; TT and FF met. The worst path runs from a write-select copy register to `u_p5`'s write data. Run p11 as routed (final global route before commit 4cbccc1): -159.3 ps; run p10: -176.3 ps; run p5 (last whole run): -290.9 ps | `signoff run --only slack` on run p12 as routed, without the ECO stage (`runs/p11_rebuild.rst`); runs p11, p10, p5 |
-| Hold at FF | slack 0 or more | run p12 as routed: -17.0 ps at FF (34 ends), -17.2 ps at SS (2 ends) and -18.5 ps at TT (3 ends), `scan_in[13]` first at every corner, in both modes; run p11: -18.1 ps at FF (267 ends) | `signoff run --only slack` on run p12 as routed; run p11 |
-| Slew (sign-off electrical) | 320 ps at every pin | run p12 as routed: 225 pins over at SS, 147 at TT, 136 at FF, worst 886 ps at the data pins of rotator 3's pass-1 copy registers. Run p11: 216 / 161 / 139 | `signoff run --only electrical` on run p12 as routed; run p11 |
+| Clock, setup at SS with OCV | 888 ps, slack 0 or more | run p12 as routed: -60.7 ps, 36 ends, TNS -0.64 ns; TT and FF met. The worst path runs from a write-select copy register to `u_p5`'s write data. Run p13 (the ECO stage of commit ae80685 on run p12's routed database): -757.1 ps, 214 ends, on nets that the stage changed and timed with no wire. Run p11 as routed (final global route before commit 4cbccc1): -159.3 ps; run p10: -176.3 ps; run p5 (last whole run): -290.9 ps | `signoff run --only slack` on run p12 as routed, without the ECO stage (`runs/p11_rebuild.rst`), and on run p13 (`runs/p13_eco_trials.rst`); runs p11, p10, p5 |
+| Hold at FF | slack 0 or more | run p13: met at every corner in both modes, +1.2 ps at FF, +2.1 ps at SS, +3.6 ps at TT. Run p12 as routed: -17.0 ps at FF (34 ends), -17.2 ps at SS (2 ends) and -18.5 ps at TT (3 ends), `scan_in[13]` first at every corner, in both modes; run p11: -18.1 ps at FF (267 ends) | `signoff run --only slack` on run p13 and on run p12 as routed; run p11 |
+| Slew (sign-off electrical) | 320 ps at every pin | run p12 as routed: 225 pins over at SS, 147 at TT, 136 at FF, worst 886 ps at the data pins of rotator 3's pass-1 copy registers. Run p13: 267 / 192 / 176, worst 1,943 ps, and nine pins over the capacitance limit. Run p11: 216 / 161 / 139 | `signoff run --only electrical` on run p12 as routed and on run p13; run p11 |
 | Scan shift through every chain | every chain shifts | 16 chains, 40,616 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the final netlist of run p5 |
 | Clock tree (own report) | no limit of its own | run p11 as routed, with the final SPEF: registers 494.9 to 562.9 ps at SS (skew 68.0 ps), TT 370.4 to 429.8 ps (59.3), FF 300.1 to 354.2 ps (54.1); SRAMs 1.7 to 40.4 ps before the register mean at SS. Run p10 as routed: skew 68.5 ps at SS | `scripts/report_clock_tree` on run p11's final database |
-| Stage balance after routing | within 20% | missed: slowest stage pass 2 s3 at 915.8 ps (it holds failing ends); pass 1 s2 718.5, pass 1 s4 686.5 and pass 2 s4 623.9 ps are below the 738.2 ps floor | `scripts/check_stage_balance` on run p12 as routed (run p11: the same three stages); the lanes were rebalanced at synthesis on commit 1915937 and are not yet routed (`runs/stage_rebalance_synthesis.rst`) |
+| Stage balance after routing | within 20% | missed on the RTL of 37f33b4: slowest stage pass 2 s3 at 915.8 ps (it holds failing ends); pass 1 s2 718.5, pass 1 s4 686.5 and pass 2 s4 623.9 ps are below the 738.2 ps floor. Run p13: pass 2 s3 at 954.3 ps, pass 1 s4 685.3 and pass 2 s4 620.7 ps below the floor | `scripts/check_stage_balance` on run p12 as routed (run p11: the same three stages) and on run p13; the lanes were rebalanced on commit 1915937 (merge 6047164), whose build (run p15) has not yet been routed (`runs/stage_rebalance_synthesis.rst`) |
 | Fanout after placement | at most 24 loads | 41,062 registers within 24, 510 clones | `scripts/check_fanout` on run p11's cloning database (run p8's gave the same) |
-| SLVT share | at most 25% of cells | 0.76% of 234,385 cells | `scripts/check_vt_mix` on run p11 as routed, without the ECO stage |
+| SLVT share | at most 25% of cells | 0.79% of 234,872 cells on run p13 (0.76% of 234,385 on run p11 as routed) | `scripts/check_vt_mix` on run p13 and on run p11 as routed |
 | Static IR drop | at most 3% per rail | run p8 (grid with M2 rails, M5 at 10.8 um): VDD 2.23%, VSS 1.85%, the ir check passes. Run p5 (old grid): VDD 1.91%, VSS 1.88%. Both fed at the 481 points where the chip's M8 straps cross the M7 pins, SRAMs at the specification's power, so an estimate | `signoff run --only ir` on run p8 as routed (`runs/p8_grid.rst`); sign-off ir check, run p5 |
 | Floorplan | 3:2 at 50%, keep-out, pin sides, orientations, chains, layers | 396.90 x 264.60 um (fixed) at 49.9%, all met; 16 chains of 2,534 or 2,535 flops | `scripts/check_floorplan` on run p8 |
 | Routing (sign-off routing check) | no open, short or rule violation, nothing above M7 | run p5: 0 of 241,077 nets open, 0 shorts, 0 violations. The detailed routes of runs p10, p11 and p12 ended with no violation of their own; the check was not run on them | second whole sign-off run, run p5; the route stages of runs p10, p11 and p12 |
-| DRC (sign-off deck) | no marker in a judged rule | run p10 as routed: passes (216 of 1,080 windows, no marker in a judged rule); not run on runs p11 and p12. Run p8 as routed: 17 markers at the pin edge of `u_p3`; run p5: 259 V1.S.3 markers | `signoff run --only drc` on run p10 as routed (37.6 min); run p8; run p5 |
+| DRC (sign-off deck) | no marker in a judged rule | run p13 (the ECO stage's detailed route): passes (216 of 1,080 windows). Run p10 as routed: passes; not run on runs p11 and p12. Run p8 as routed: 17 markers at the pin edge of `u_p3`; run p5: 259 V1.S.3 markers | `signoff run --only drc` on run p13 (59 min at `-j 2`) and on run p10 as routed (37.6 min); run p8; run p5 |
 | Final netlist against the RTL (sign-off rtl check) | every register and macro input matches | 8,837 of 40,797 registers and 1,596 of 2,286 macro inputs do not. On run p7 the check alone leaves 532 registers before cloning and 8,908 plus the 1,596 macro inputs after it; the part that cloning adds is a tool item (the check loses cloned registers' partners), with equiv on the final netlist and the rtl check on the placed database standing in; the 532 are the design's (write-buffer slots behind registers that synthesis re-encodes), and a `[[retimed]]` entry for those registers, tried on run p11's placed database, still left 528, so it is not kept | both whole sign-off runs, run p5; `signoff run --only rtl` on run p7's stage databases (`runs/p7_rebuild.rst`) and on run p11's placed database |
 | Planned size (`cells` in the limits) | at most 428,000 cells in synthesis (twice the planned 214,000) | 204,357 counted by the check (215,690 synthesized cells with buffers) | `signoff run --only size` on the netlist of 37f33b4 (run p7's synthesis, 2026-12-21) |
 | Function checks of sign-off | lock, design, bench, coverage, mutants | all pass; mutants 29 of 30 and 18 of 20 in control logic (survivors in `runs/mutants_07f068c.rst`), coverage passes | whole sign-off run on commit 07f068c (run p5), and `signoff run --only bench,coverage,mutants` on the RTL of 37f33b4 and of 1915937 (the same three survivors) |
