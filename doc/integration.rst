@@ -3,7 +3,7 @@ Integration notes
 
 ``ldpc_slice`` is delivered as a hard block: GDS, a LEF abstract, Liberty views at the SS, TT and FF corners (``ldpc_slice_slow.lib``, ``ldpc_slice_typical.lib`` and ``ldpc_slice_fast.lib``), the final netlist, DEF, SPEF, the clone list, the scan chain list and the SDC of each mode. ``make handoff`` writes them to ``build/handoff/`` with ``manifest.txt``, which gives each file's sha256, the commit and state of the checkout, and the flow build that the files came from. One SPEF serves all three corners, because the kit has a single set of extraction rules. The receive path instantiates sixteen copies, one per slice of the 49.7664 Gb/s stream. Ports, packets and registers are specified in "Interface of ldpc_slice", and these notes give what the chip needs around them.
 
-The block is not signed off. Run p11 is the latest layout on the fixed outline and the present power grid. It has been routed with no violation and finished as routed, without the ECO stage, for the checks quoted below. The only layout taken through a whole sign-off run is run p5's, which predates both. What is still open is listed under "Status".
+The block is not signed off. Run p14 is the latest layout on the fixed outline and the present power grid: run p11's placement, routed with no violation, taken through the ECO stage and finished. The checks quoted below are from run p11 as routed unless they name another run. The only layout taken through a whole sign-off run is run p5's, which predates both. What is still open is listed under "Status".
 
 Physical
 --------
@@ -147,24 +147,26 @@ The scan flops of ASAP7 have only an inverting output, so a chain inverts once a
 
 ``scan_en`` selects shift. It must be held at 0 in functional operation, and the sign-off modes hold it by case analysis (0 in ``func``, 1 in ``shift`` at 200 MHz). While it is 1 every clock gate is open and every SRAM's chip enable is held low, so the SRAMs are neither read nor written during shift. A change of ``scan_en`` is timed in neither sign-off mode. Its tree to about 40,000 scan flops does not settle within 888 ps (run p7's stage report, which times it at that period, misses by 518.6 ps on paths from ``scan_en`` to clock gates), so a capture cycle at the functional period is not supported. The margin at the shift period has not been measured.
 
-On run p11 as routed, ``scan_in[13]`` misses hold by 20.0 ps at SS at a rotator register's scan input (run p5: ``scan_in[5]``, 12.0 ps).
+On run p11 as routed, ``scan_in[13]`` misses hold by 20.0 ps at SS at a rotator register's scan input (run p5: ``scan_in[5]``, 12.0 ps). The ECO stage now times the ports from the register nearest the mean clock arrival on the extracted layout, as sign-off does, and on run p13 every port met hold at every corner.
 
 Status
 ------
 
-The block is not signed off. The second whole sign-off run on run p5's layout ended with SIGNOFF FAIL on three pending rows that had nothing left under them, and with today's pending list its verdict is OPEN. Run p11, on the fixed outline and the present grid, has been routed and judged as routed by single sign-off checks. The ECO stage has not run on it, so it has no repaired layout and no views have been handed off from it. Each item still open, and what it means for the chip:
+The block is not signed off. The second whole sign-off run on run p5's layout ended with SIGNOFF FAIL on three pending rows that had nothing left under them, and with today's pending list its verdict is OPEN. Run p14, on the fixed outline and the present grid, has been routed, repaired by the ECO stage and judged by single sign-off checks. No views have been handed off from it, and the next layout will carry the rebalanced lanes. Each item still open, and what it means for the chip:
 
 ========================== ==========================================================================================
 Item                       What it means for the chip
 ========================== ==========================================================================================
-``ldpc_slice:slack``       Run p12 as routed misses setup inside the block by 60.7 ps at SS (36 ends), and hold by
-                           17.0 ps at FF (34 ends), ``scan_in[13]`` first, which also misses hold at SS by 17.2 ps,
+``ldpc_slice:slack``       Run p14 (run p12's layout through the ECO stage) misses setup inside the block by
+                           27.4 ps at SS (4 ends), and hold at ``scan_in[13]`` by 5.5 ps at FF and 3.6 ps at TT,
                            so its views cannot close the chip at 888 ps yet.
-``ldpc_slice:electrical``  Run p11 as routed has 216 pins over the 320 ps slew limit at SS (worst 869 ps on rotator
-                           copy registers' data pins), so its timing is not final there either.
+``ldpc_slice:electrical``  Run p14 has one pin over the 320 ps slew limit, the input of a ``scan_en`` tree buffer
+                           (386.5 ps at SS), in both modes.
 ``ldpc_slice:rtl``         Sign-off's comparison of the final netlist with the RTL does not close, mostly because the
                            check loses cloned registers. The final netlist is proven equal to the synthesized one and
                            passes the bench, so the netlist, not the RTL, is the model for gate-level work.
-``stage_balance``          The specification's stage balance inside the block is missed on run p11 as routed (three
-                           stages more than 20% of the period below the slowest). It has no effect at the ports.
+``stage_balance``          The specification's stage balance inside the block is missed on the RTL of 37f33b4 (runs
+                           p11 to p13: two or three stages more than 20% of the period below the slowest). The lanes
+                           were rebalanced on commit 1915937, which changes no port, schedule or latency; its layout
+                           (run p15) is not yet routed.
 ========================== ==========================================================================================

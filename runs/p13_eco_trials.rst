@@ -46,6 +46,27 @@ The stage therefore changed twice more (commits b7dbb9d and f5779ad): every net 
 
 Sign-off's drc check passes on run p13 (3 of 3 items, 216 of 1,080 windows, 59 min at ``-j 2``), so the detailed route of the ECO stage from the guides gives a clean layout. Own checks on run p13: Vt mix passes (SLVT 0.79% of 234,872 cells); stage balance fails with pass 2 s3 at 954.3 ps and pass 1 s4 (685.3 ps) and pass 2 s4 (620.7 ps) below the 776.7 ps floor.
 
+Run p14 (commit f5779ad)
+------------------------
+
+The same database through the stage as committed now. The repairs started where run p13's did (setup -36.0 ps on 58 ends after ``repair_design`` and a slew patch of 170 buffers) and ended at +11.0 ps with 12 buffers and 17 Vt swaps, hold +4.8 ps after 196 delay cells. 457 cells were new, resized or moved and 876 nets were routed again, and about half of their guides lie on M5 to M7 (9,419 of 19,607 gcells, 4,936 of them on M6). The nets that run p13 had taken low kept the upper layers: ``net28431`` (``place28432`` to its slew-patch buffer) has 7 of its 19 gcells on M6 and 2 on M7, against 81 on M2 and 77 on M3 in run p13. Detailed routing from the guides ended with no violation in 1 h 09 min.
+
+Sign-off (``--only slack,electrical``, 41 min at ``-j 3``) then read:
+
+================================ ======================= ======================= =============================
+Check                            Run p12 as routed       Run p13                 Run p14
+================================ ======================= ======================= =============================
+Setup, func, SS                  -60.7 ps, 36 ends       -757.1 ps, 214 ends     -27.4 ps, 4 ends (TNS -84 ps)
+Setup, func, TT / FF             met / met               -498.9 / -346.3 ps      met / met
+Hold, SS / TT / FF (both modes)  -17.2 / -18.5 / -17.0   +2.1 / +3.6 / +1.2 ps   +4.2 / -3.6 / -5.5 ps
+Slew pins over 320 ps, SS/TT/FF  225 / 147 / 136         267 / 192 / 176         1 / 1 / 1
+Capacitance pins over            0                       9                       0
+================================ ======================= ======================= =============================
+
+The four setup misses start at registers of rotators 3 and 4 and end at group 0's pass-2 posterior registers and at rotator 3's pass-1 and pass-2 ``coarse_s1`` registers, the long channel paths of the earlier runs. The hold misses are ``scan_in[13]`` (-5.5 ps at FF, -3.6 ps at TT) and ``scan_in[12]`` (-0.5 ps at FF), which the stage's hold patch had left at its 5 ps margin or above (its last round left no end under it). The stage picks the reference register of the port budgets nearest the mean at all three corners together, and sign-off picks it for one corner at a time; how far the two choices differ at FF was not measured. The one slew pin is the input of a ``scan_en`` tree buffer (386.5 ps at SS).
+
+Stage balance fails on run p14 as on the earlier runs of this RTL: pass 2 s3 is slowest at 866.0 ps, and pass 1 s4 (685.5 ps) and pass 2 s4 (618.8 ps) lie below the 688.4 ps floor (the map of that RTL, ``scripts/stage_map.tsv`` of commit 9816325, was given to the check). Run p14 is the best layout of the RTL of 37f33b4 so far. A second pass of the stage over its own routed database was not run, for lack of time in the session.
+
 Run p12 and make
 ----------------
 
