@@ -181,11 +181,9 @@ puts [format "ECO: %d cells new, resized or moved; %d nets to route again" $cell
 # resistance-aware as in the global-route stage, so that a long critical net
 # keeps the upper layers that its first route gave it. On run p13 the plain
 # incremental route took a net of twelve loads from M5 and M6 to M2 and M3
-# (98.7 fF), and a path through it read -670.2 ps as routed.
-set_case_analysis 0 [get_ports scan_en]
-route_global_incremental end -resistance_aware -critical_nets_percentage 10 \
-  -congestion_report_file $build/reports/congestion_eco.rpt -verbose
-unset_case_analysis [get_ports scan_en]
+# (98.7 fF), and a path through it read -670.2 ps as routed. The call is
+# flow/steps.tcl's resistance-aware route, ending the incremental one.
+route_global -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt -verbose
 set layers [dict create]
 foreach net [dict values $nets] {
   foreach guide [$net getGuides] { dict incr layers [[$guide getLayer] getName] }
