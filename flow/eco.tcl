@@ -37,6 +37,67 @@ foreach corner $corners {
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file
+
+# Port budgets as sign-off reads them at each corner
+# With three corners loaded, the SDC's reference register is the one whose
+# arrival lies nearest the mean at all of them together, while sign-off,
+# with one corner loaded, takes the register nearest that corner's mean. On
+# run p14 the stage's reference (a pass-2 lane register) left scan_in[13]
+# with at least 5 ps of hold at FF, and sign-off's (an output-queue register
+# at 306.0 ps) read -5.5 ps. Here each corner's own reference is found as
+# sign-off finds it, and the SDC's port delays of this session are moved by
+# the worst difference over the corners in the direction that makes each
+# check at least as strict as sign-off's: input hold and output setup by a
+# reference that arrives later than sign-off's, input setup and output hold
+# by one that arrives earlier. The numbers are the SDC's own, read from its
+# lines with the reference words.
+proc align_port_budgets {clock_name} {
+  global sdc_file
+  set chosen [array names ::clock_arrival::chosen $clock_name,*]
+  if {[llength $chosen] != 1} {
+    error "ECO: expected one reference register for $clock_name, found [llength $chosen]"
+  }
+  set reference $::clock_arrival::chosen([lindex $chosen 0])
+  lassign [::clock_arrival::measure $clock_name] name pins means
+  set nearest [dict map {corner mean} $means { list inf "" }]
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock_name]} continue
+    dict for {corner time} [dict get $rising $clock_name] {
+      set off [expr {abs($time - [dict get $means $corner])}]
+      if {$off < [lindex [dict get $nearest $corner] 0]} {
+        dict set nearest $corner [list $off $time [sta::get_full_name $pin]]
+      }
+    }
+  }
+  set ours [dict get [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1] $clock_name]
+  set later 0.0
+  set earlier 0.0
+  dict for {corner entry} $nearest {
+    lassign $entry off time pin
+    set diff [sta::time_sta_ui [expr {[dict get $ours $corner] - $time}]]
+    puts [format "ECO: reference at %s: %s %+.1f ps from sign-off's %s" $corner \
+      [sta::get_full_name $reference] $diff $pin]
+    set later [expr {max($later, $diff)}]
+    set earlier [expr {max($earlier, -$diff)}]
+  }
+  set adjust [dict create input,max $earlier input,min [expr {-$later}] \
+                output,max $later output,min [expr {-$earlier}]]
+  set file [open $sdc_file]
+  set lines [split [read $file] "\n"]
+  close $file
+  set count 0
+  foreach line $lines {
+    if {![regexp {^set_(input|output)_delay \{\*\}\$outside -(min|max) (\S+) (.+)$} $line -> kind side value ports]} continue
+    set_${kind}_delay -clock $clock_name -reference_pin $reference -$side \
+      [expr {$value + [dict get $adjust $kind,$side]}] [uplevel #0 [list subst $ports]]
+    incr count
+  }
+  if {$count == 0} { error "ECO: no port delay found in $sdc_file" }
+  puts [format "ECO: %d port delays moved: inputs max %+.1f min %+.1f ps, outputs max %+.1f min %+.1f ps" \
+    $count $earlier [expr {-$later}] $later [expr {-$earlier}]]
+}
+align_port_budgets clk
 report_stage eco_before
 
 set block [ord::get_db_block]
