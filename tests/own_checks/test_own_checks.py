@@ -84,12 +84,34 @@ def test_scan_shift_sim(tmp_path):
 
 def test_fanout(tmp_path):
     synthesized = CASES / "fanout_over.v"
+    empty = tmp_path / "no_clones.txt"
+    empty.write_text("# clone original loads_of_original placed_slack_ps\n")
     code, output = run(SCRIPTS / "check_fanout", place(tmp_path, "fanout_over.v", "fanout_pair"),
-                       "--synth", synthesized, "--sdc", CASES / "fanout.sdc")
+                       "--synth", synthesized, "--sdc", CASES / "fanout.sdc", "--clones", empty)
     assert code != 0 and "q_reg drives 30 loads" in output
-    code, output = run(SCRIPTS / "check_fanout", place(tmp_path, "fanout_cloned.v", "fanout_pair"),
-                       "--synth", synthesized, "--sdc", CASES / "fanout.sdc")
-    assert code == 0 and "q_reg_clone1" in output and "PASS" in output and ", 1 clones" in output
+    cloned = place(tmp_path, "fanout_cloned.v", "fanout_pair")
+    (tmp_path / "clones.txt").write_text("# clone original loads_of_original placed_slack_ps\nq_reg_clone1 q_reg 30 -12.5\n")
+    code, output = run(SCRIPTS / "check_fanout", cloned, "--synth", synthesized, "--sdc", CASES / "fanout.sdc")
+    assert code == 0 and "PASS" in output and ", 1 clones" in output
+    assert re.search(r"q_reg_clone1\s+q_reg\s+30\s+\d+\s+-12\.5\s", output), output
+    # A clone that the list leaves out, a listed clone that the database
+    # lacks, a list with no clones and no list at all each fail
+    code, output = run(SCRIPTS / "check_fanout", cloned, "--synth", synthesized, "--sdc", CASES / "fanout.sdc",
+                       "--clones", empty)
+    assert code != 0 and "1 clones are not in the cloning stage's list, such as q_reg_clone1" in output
+    extra = tmp_path / "extra_clones.txt"
+    extra.write_text((tmp_path / "clones.txt").read_text() + "q_reg_clone2 q_reg 30 -12.5\n")
+    code, output = run(SCRIPTS / "check_fanout", cloned, "--synth", synthesized, "--sdc", CASES / "fanout.sdc",
+                       "--clones", extra)
+    assert code != 0 and "1 listed clones are not in the database, such as q_reg_clone2" in output
+    broken = tmp_path / "broken_clones.txt"
+    broken.write_text("q_reg_clone1 q_reg thirty\n")
+    code, output = run(SCRIPTS / "check_fanout", cloned, "--synth", synthesized, "--sdc", CASES / "fanout.sdc",
+                       "--clones", broken)
+    assert code != 0 and "line 1 is not 'clone original loads slack'" in output
+    code, output = run(SCRIPTS / "check_fanout", cloned, "--synth", synthesized, "--sdc", CASES / "fanout.sdc",
+                       "--clones", tmp_path / "absent.txt")
+    assert code != 0 and "absent.txt does not exist" in output
 
 
 def test_stage_balance(tmp_path):
