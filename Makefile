@@ -14,7 +14,7 @@ OPENROAD := openroad -no_init -exit
 KLAYOUT := klayout -zz
 CORNERS := slow typical fast
 
-.PHONY: all synth floorplan place tree cts groute route eco finish handoff signoff ci-place picture FORCE
+.PHONY: all synth floorplan place tree cts groute route eco touchup finish handoff signoff ci-place picture FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -94,10 +94,22 @@ $(FLOW)/route.spef: $(FLOW)/extract.sha
 
 $(FLOW)/eco.sha: $(FLOW)/route.odb $(FLOW)/route.spef FORCE
 	$(call stamp,$(STAGE_INPUTS) flow/steps.tcl flow/eco.tcl $(FLOW)/extract.sha)
-# Finishing starts from the ECO stage, or with ECO=0 straight from detailed
-# routing, for a pass through sign-off of the layout as routed
+# The touch-up stage mends what the ECO stage leaves, on its database and
+# the SPEF extracted from it in a session of its own, and routes only the
+# nets that it changes.
+$(FLOW)/eco_extract.sha: $(FLOW)/eco.odb FORCE
+	$(call stamp,$(STAGE_INPUTS) flow/extract_stage.tcl $(FLOW)/eco.sha)
+
+$(FLOW)/eco.spef: $(FLOW)/eco_extract.sha
+	$(call openroad,flow/extract_stage.tcl,EXTRACT_STAGE=eco,eco_extract)
+
+$(FLOW)/touchup.sha: $(FLOW)/eco.odb $(FLOW)/eco.spef FORCE
+	$(call stamp,$(STAGE_INPUTS) flow/steps.tcl flow/eco_steps.tcl flow/touchup.tcl $(FLOW)/eco_extract.sha)
+
+# Finishing starts from the touch-up stage, or with ECO=0 straight from
+# detailed routing, for a pass through sign-off of the layout as routed
 ECO ?= 1
-export FINISH_FROM := $(if $(filter 1,$(ECO)),eco,route)
+export FINISH_FROM := $(if $(filter 1,$(ECO)),touchup,route)
 $(FLOW)/finish.sha: $(FLOW)/$(FINISH_FROM).odb FORCE
 	$(call stamp,$(STAGE_INPUTS) flow/finish.tcl $(FLOW)/$(FINISH_FROM).sha)
 
@@ -111,6 +123,7 @@ cts: $(FLOW)/cts.odb
 groute: $(FLOW)/groute.odb
 route: $(FLOW)/route.odb
 eco: $(FLOW)/eco.odb
+touchup: $(FLOW)/touchup.odb
 
 # Final database, GDS and timing views
 $(FLOW)/final.odb: $(FLOW)/finish.sha
