@@ -2,11 +2,11 @@
 
 `ldpc_slice` is one downstream LDPC decoder slice of a 50G-PON ONU receiver, implemented as a flat ASAP7 block at 1.125 GHz (888 ps) with ten SRAM macros. It maps FFE samples to 4-bit channel LLRs with a context-dependent quadratic, decodes each 17,280-bit codeword of the LDPC(17280, 14592) code with four iterations of layered offset min-sum on 64 check-node lanes, and sends the information bits out at a fixed latency. An estimator refits the mapper coefficients from the decoded traffic and sends level targets back to the FFE.
 
-The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The last whole sign-off run (run p5's layout, second run, `runs/p5_signoff.rst`) completed with SIGNOFF FAIL on three pending rows that had nothing left under them; with the list as it now stands its verdict is OPEN. The current layout is run p14 (`runs/p13_eco_trials.rst`): run p12's routed database (the RTL of 37f33b4 on the fixed outline, `runs/p11_rebuild.rst`) taken through the ECO stage of commit f5779ad and finished. Its setup (-27.4 ps at SS on four ends), hold (-5.5 ps at FF on `scan_in[13]`) and slew (one pin) figures below are from `--only` checks, not from a whole sign-off run. The ECO stage was run by hand on that database, since run p12's database is not what `make route` gives today (the record says why), so run p14 is not a layout of `make` as committed. The lanes have since been rebalanced for stage balance (commit 1915937, merged at 6047164), so the RTL on this line is no longer that of run p14; its build, run p15, has reached global route (`runs/stage_rebalance_synthesis.rst`).
+The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The last whole sign-off run (run p5's layout, second run, `runs/p5_signoff.rst`) completed with SIGNOFF FAIL on three pending rows that had nothing left under them; with the list as it now stands its verdict is OPEN. The current layout is run p15 (`runs/p15_eco_touchup.rst`): the RTL of commit 1915937, whose lanes were rebalanced for stage balance, built with `make` through detailed routing and taken through the ECO stage of commit 280d8ba. On it sign-off's slack check meets setup at every corner in both modes and misses hold by 0.4 ps at FF on one end; electrical, clocks and drc pass, and so do the own checks of stage balance, Vt mix, fanout and scan shift. These figures are from `--only` checks, not from a whole sign-off run. The touch-up stage (commit cdfb466) is aimed at the one hold miss; its result is given below once checked. Run p15's stages up to detailed routing ran with the flow scripts of merge 6047164, which equal the main line's in every stage stamp up to detailed routing.
 
-![Layout of run p14, finished after the ECO stage](runs/layout_p14_final.png)
+![Layout of run p15, finished after the ECO stage](runs/layout_p15_eco.png)
 
-Run p14, finished after the ECO stage on run p11's placement: the posterior SRAMs in mirrored pairs along the north edge with the rotators in their channels, the check-state SRAMs on the east edge, the decoded-bit and histogram SRAMs in the south corners, the eight lane groups in columns under the posterior row, registers in red, and the monitor keep-out at 40% of the width and a third of the height. Wires and fill are not drawn.
+Run p15, finished after the ECO stage: the posterior SRAMs in mirrored pairs along the north edge with the rotators in their channels, the check-state SRAMs on the east edge, the decoded-bit and histogram SRAMs in the south corners, the eight lane groups in columns under the posterior row, registers in red, and the monitor keep-out at 40% of the width and a third of the height. Wires and fill are not drawn.
 
 ## Targets and measured results
 
@@ -16,18 +16,18 @@ Run p14, finished after the ECO stage on run p11's placement: the posterior SRAM
 | Codeword latency (last beat to first byte) | at most 6,200 cycles, identical | 5,610, spread 0 | signoff bench, run `workload`, commit 07f068c |
 | Mapper latency (port to write buffer) | at most 9 cycles | 4 | latency monitor in the RTL, signoff bench, commit 07f068c |
 | Sustained run at 128 lanes | 6,000 interval, fixed latency | 6,000, latency 4,536, spread 0 | `tests/run_bench_128.sh`, commit 3501b49 |
-| Clock, setup at SS with OCV | 888 ps, slack 0 or more | run p14: -27.4 ps, 4 ends, TNS -0.08 ns; TT and FF met. The misses run from rotator 3 and 4 registers to group 0's pass-2 posterior registers and rotator 3's `coarse_s1` registers. Run p12 as routed: -60.7 ps, 36 ends, TNS -0.64 ns, the worst path from a write-select copy register to `u_p5`'s write data. Run p13 (the ECO stage of commit ae80685 on run p12's routed database): -757.1 ps, 214 ends, on nets that the stage changed and timed with no wire. Run p11 as routed (final global route before commit 4cbccc1): -159.3 ps; run p10: -176.3 ps; run p5 (last whole run): -290.9 ps | `signoff run --only slack` on run p12 as routed, without the ECO stage (`runs/p11_rebuild.rst`), and on runs p13 and p14 (`runs/p13_eco_trials.rst`); runs p11, p10, p5 |
-| Hold at FF | slack 0 or more | run p14: -5.5 ps at FF (2 ends) and -3.6 ps at TT (1 end), `scan_in[13]` first, in both modes; met at SS. Run p13: met at every corner in both modes, +1.2 ps at FF. Run p12 as routed: -17.0 ps at FF (34 ends), -17.2 ps at SS (2 ends) and -18.5 ps at TT (3 ends), `scan_in[13]` first at every corner, in both modes; run p11: -18.1 ps at FF (267 ends) | `signoff run --only slack` on runs p14 and p13 and on run p12 as routed; run p11 |
-| Slew (sign-off electrical) | 320 ps at every pin | run p14: one pin over at each corner, a `scan_en` tree buffer's input (386.5 ps at SS); no capacitance pin over. Run p12 as routed: 225 pins over at SS, 147 at TT, 136 at FF, worst 886 ps at the data pins of rotator 3's pass-1 copy registers. Run p13: 267 / 192 / 176, worst 1,943 ps, and nine pins over the capacitance limit. Run p11: 216 / 161 / 139 | `signoff run --only electrical` on runs p14 and p13 and on run p12 as routed; run p11 |
-| Scan shift through every chain | every chain shifts | 16 chains, 40,616 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the final netlist of run p5 |
-| Clock tree (own report) | no limit of its own | run p11 as routed, with the final SPEF: registers 494.9 to 562.9 ps at SS (skew 68.0 ps), TT 370.4 to 429.8 ps (59.3), FF 300.1 to 354.2 ps (54.1); SRAMs 1.7 to 40.4 ps before the register mean at SS. Run p10 as routed: skew 68.5 ps at SS | `scripts/report_clock_tree` on run p11's final database |
-| Stage balance after routing | within 20% | missed on the RTL of 37f33b4: slowest stage pass 2 s3 at 915.8 ps (it holds failing ends); pass 1 s2 718.5, pass 1 s4 686.5 and pass 2 s4 623.9 ps are below the 738.2 ps floor. Run p13: pass 2 s3 at 954.3 ps, pass 1 s4 685.3 and pass 2 s4 620.7 ps below the floor. Run p14: pass 2 s3 at 866.0 ps, pass 1 s4 685.5 and pass 2 s4 618.8 ps below the 688.4 ps floor | `scripts/check_stage_balance` on run p12 as routed (run p11: the same three stages) and on runs p13 and p14; the lanes were rebalanced on commit 1915937 (merge 6047164), whose build (run p15) has not yet been routed (`runs/stage_rebalance_synthesis.rst`) |
-| Fanout after placement | at most 24 loads | 41,062 registers within 24, 510 clones | `scripts/check_fanout` on run p11's cloning database (run p8's gave the same) |
-| SLVT share | at most 25% of cells | 0.77% of 234,825 cells on run p14 (run p13: 0.79%; run p11 as routed: 0.76%) | `scripts/check_vt_mix` on runs p14 and p13 and on run p11 as routed |
+| Clock, setup at SS with OCV | 888 ps, slack 0 or more | run p15 (ECO stage): +8.1 ps at SS, +183.3 at TT, +264.2 at FF, both modes met; the worst path from rotator 3's pass-2 `g_low[14].copy[3]` to group 0's pass-2 `posterior[216]`. Run p14: -27.4 ps, 4 ends. Run p12 as routed: -60.7 ps, 36 ends. Run p13: -757.1 ps on nets that the ECO stage changed and timed with no wire. Run p5 (last whole run): -290.9 ps | `signoff run --only slack` on run p15 after the ECO stage of commit 280d8ba (`runs/p15_eco_touchup.rst`), on runs p14 and p13 (`runs/p13_eco_trials.rst`) and on run p12 as routed; run p5 |
+| Hold at FF | slack 0 or more | run p15 (ECO stage): -0.4 ps at FF on one end (rotator 2's pass-1 `g_high[9].copy[0]` to its `coarse_s1[105]`), both modes; +7.8 ps at SS, +9.9 ps at TT. The touch-up stage (commit cdfb466) is aimed at that end. Run p14: -5.5 ps at FF on `scan_in[13]`; run p13: met at every corner; run p12 as routed: -17.0 ps at FF | `signoff run --only slack` on run p15 after the ECO stage, on runs p14 and p13 and on run p12 as routed |
+| Slew (sign-off electrical) | 320 ps at every pin | run p15 (ECO stage): passes at every corner in both modes, worst 306.2 ps at SS (`place33710/A`), no pin over the capacitance limit, a buffer at every port. Run p14: one pin over (386.5 ps); run p12 as routed: 225 pins over at SS | `signoff run --only electrical` on run p15 after the ECO stage, on run p14 and on run p12 as routed |
+| Scan shift through every chain | every chain shifts | 16 chains, 41,174 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the final netlist of run p15 after the ECO stage (`make check-scan`) |
+| Clock tree (own report) | no limit of its own; sign-off's clocks check: clock-pin slew 60 ps at TT, port registers within 5% of the mean | run p15 (ECO stage), with the final SPEF: registers 469.5 to 544.5 ps at SS (skew 75.0 ps), 352.9 to 409.6 ps at TT (56.7), 284.0 to 334.9 ps at FF (50.9); SRAMs 0.5 to 44.8 ps before the register mean at SS. Sign-off's clocks check passes (10 of 10: clock-pin slew 44.8 ps at TT, port-register skew at most 32.7 ps against 44.4 ps) | `scripts/report_clock_tree` and `signoff run --only clocks` on run p15 after the ECO stage |
+| Stage balance after routing | within 20% | passes on run p15 (the lanes of commit 1915937): nine mapper and lane stages between 732.8 ps (pass 1 s2) and 813.0 ps (pass 2 s2), within 177.6 ps. Missed on the RTL of 37f33b4: run p14 with pass 2 s3 at 866.0 ps and two stages below the floor | `scripts/check_stage_balance` with the final SPEF on run p15 after the ECO stage (`runs/p15_eco_touchup.rst`); runs p14 and p12 |
+| Fanout after placement | at most 24 loads | 41,174 registers within 24, 494 clones, each with its original, the original's loads before cloning, its own loads after and the placed slack that called for it | `scripts/check_fanout` on run p15's cloning database |
+| SLVT share | at most 25% of cells | 0.28% of 233,197 cells on run p15 after the ECO stage (run p14: 0.77% of 234,825) | `scripts/check_vt_mix` on run p15 and on run p14 |
 | Static IR drop | at most 3% per rail | run p8 (grid with M2 rails, M5 at 10.8 um): VDD 2.23%, VSS 1.85%, the ir check passes. Run p5 (old grid): VDD 1.91%, VSS 1.88%. Both fed at the 481 points where the chip's M8 straps cross the M7 pins, SRAMs at the specification's power, so an estimate | `signoff run --only ir` on run p8 as routed (`runs/p8_grid.rst`); sign-off ir check, run p5 |
 | Floorplan | 3:2 at 50%, keep-out, pin sides, orientations, chains, layers | 396.90 x 264.60 um (fixed) at 49.9%, all met; 16 chains of 2,534 or 2,535 flops | `scripts/check_floorplan` on run p8 |
 | Routing (sign-off routing check) | no open, short or rule violation, nothing above M7 | run p5: 0 of 241,077 nets open, 0 shorts, 0 violations. The detailed routes of runs p10, p11 and p12 ended with no violation of their own; the check was not run on them | second whole sign-off run, run p5; the route stages of runs p10, p11 and p12 |
-| DRC (sign-off deck) | no marker in a judged rule | run p13 (the ECO stage's detailed route): passes (216 of 1,080 windows). Run p10 as routed: passes; not run on runs p11 and p12. Run p8 as routed: 17 markers at the pin edge of `u_p3`; run p5: 259 V1.S.3 markers | `signoff run --only drc` on run p13 (59 min at `-j 2`) and on run p10 as routed (37.6 min); run p8; run p5 |
+| DRC (sign-off deck) | no marker in a judged rule | run p15 after the ECO stage: passes (216 of 1,080 windows, 44 min at `-j 2`). Run p13: passes; run p8 as routed: 17 markers at the pin edge of `u_p3`; run p5: 259 V1.S.3 markers | `signoff run --only drc` on run p15 and on run p13; run p8; run p5 |
 | Final netlist against the RTL (sign-off rtl check) | every register and macro input matches | 8,837 of 40,797 registers and 1,596 of 2,286 macro inputs do not. On run p7 the check alone leaves 532 registers before cloning and 8,908 plus the 1,596 macro inputs after it; the part that cloning adds is a tool item (the check loses cloned registers' partners), with equiv on the final netlist and the rtl check on the placed database standing in; the 532 are the design's (write-buffer slots behind registers that synthesis re-encodes), and a `[[retimed]]` entry for those registers, tried on run p11's placed database, still left 528, so it is not kept | both whole sign-off runs, run p5; `signoff run --only rtl` on run p7's stage databases (`runs/p7_rebuild.rst`) and on run p11's placed database |
 | Planned size (`cells` in the limits) | at most 428,000 cells in synthesis (twice the planned 214,000) | 204,357 counted by the check (215,690 synthesized cells with buffers) | `signoff run --only size` on the netlist of 37f33b4 (run p7's synthesis, 2026-12-21) |
 | Function checks of sign-off | lock, design, bench, coverage, mutants | all pass; mutants 29 of 30 and 18 of 20 in control logic (survivors in `runs/mutants_07f068c.rst`), coverage passes | whole sign-off run on commit 07f068c (run p5), and `signoff run --only bench,coverage,mutants` on the RTL of 37f33b4 and of 1915937 (the same three survivors) |
