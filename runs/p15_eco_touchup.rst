@@ -61,7 +61,7 @@ Own checks on the ECO stage's result
 - ``scripts/check_vt_mix``: passes, SLVT 0.28% of 233,197 cells.
 - ``scripts/report_clock_tree`` with the final SPEF: registers 469.5 to 544.5 ps at SS (skew 75.0 ps, mean 503.0), 352.9 to 409.6 ps at TT (56.7), 284.0 to 334.9 ps at FF (50.9); the SRAM clock pins 0.5 to 44.8 ps before the register mean at SS.
 - ``scripts/scan_shift_sim`` on the final netlist: 16 chains, 41,174 scan flops shifted intact.
-- ``scripts/check_fanout`` on the cloning database: 41,174 registers drive at most 24 loads, 494 clones, each joined with the cloning stage's list (the original's loads before cloning, the clone's loads after, the placed slack that called for it).
+- ``scripts/check_fanout`` on the cloning database: 41,174 registers drive at most 24 loads, 494 clones, each joined with the cloning stage's list (the original's loads before cloning, the clone's loads after, the placed slack that called for it), in ``p15_clones.txt``. The copies come from 121 registers, the most from the estimator's ``bin_slot`` (83) and ``bin_index[0]`` (46); the originals had up to 1,930 loads, and the slack that called for a copy was 50.7 to 568.8 ps, so every copy was made for the fanout limit, none for slack.
 - ``make check-views`` on the hand-off of this layout: ``scripts/check_pins`` passes (136 pins, 356 shapes). ``scripts/check_port_views`` **fails** on five output setup arcs, where the views give 5.2 to 6.8 ps more slack than the database (the tolerance is 5 ps): ``tgt_mean[9]``, ``[10]`` and ``[11]`` at SS, ``tgt_mean[10]`` at TT and FF. Every input arc agrees within 0.1 ps. The cause has not been found; the ``tgt_*`` ports carry the largest load of the SDC (20 fF), and at that load the view's tables have an index point at 23.04 fF, so table interpolation alone does not explain it.
 
 Touch-up stage (commit cdfb466)

@@ -22,7 +22,7 @@ Run p15, finished after the ECO stage: the posterior SRAMs in mirrored pairs alo
 | Scan shift through every chain | every chain shifts | 16 chains, 41,174 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the final netlist of run p15 after the ECO stage (`make check-scan`) |
 | Clock tree (own report) | no limit of its own; sign-off's clocks check: clock-pin slew 60 ps at TT, port registers within 5% of the mean | run p15 (ECO stage), with the final SPEF: registers 469.5 to 544.5 ps at SS (skew 75.0 ps), 352.9 to 409.6 ps at TT (56.7), 284.0 to 334.9 ps at FF (50.9); SRAMs 0.5 to 44.8 ps before the register mean at SS. Sign-off's clocks check passes (10 of 10: clock-pin slew 44.8 ps at TT, port-register skew at most 32.7 ps against 44.4 ps) | `scripts/report_clock_tree` and `signoff run --only clocks` on run p15 after the ECO stage |
 | Stage balance after routing | within 20% | passes on run p15 (the lanes of commit 1915937): nine mapper and lane stages between 732.8 ps (pass 1 s2) and 813.0 ps (pass 2 s2), within 177.6 ps. Missed on the RTL of 37f33b4: run p14 with pass 2 s3 at 866.0 ps and two stages below the floor | `scripts/check_stage_balance` with the final SPEF on run p15 after the ECO stage (`runs/p15_eco_touchup.rst`); runs p14 and p12 |
-| Fanout after placement | at most 24 loads | 41,174 registers within 24, 494 clones, each with its original, the original's loads before cloning, its own loads after and the placed slack that called for it | `scripts/check_fanout` on run p15's cloning database |
+| Fanout after placement | at most 24 loads | 41,174 registers within 24, 494 clones, each with its original, the original's loads before cloning, its own loads after and the placed slack that called for it | `scripts/check_fanout` on run p15's cloning database (`runs/p15_clones.txt`) |
 | SLVT share | at most 25% of cells | 0.28% of 233,197 cells on run p15 after the ECO stage (run p14: 0.77% of 234,825) | `scripts/check_vt_mix` on run p15 and on run p14 |
 | Static IR drop | at most 3% per rail | run p8 (grid with M2 rails, M5 at 10.8 um): VDD 2.23%, VSS 1.85%, the ir check passes. Run p5 (old grid): VDD 1.91%, VSS 1.88%. Both fed at the 481 points where the chip's M8 straps cross the M7 pins, SRAMs at the specification's power, so an estimate | `signoff run --only ir` on run p8 as routed (`runs/p8_grid.rst`); sign-off ir check, run p5 |
 | Floorplan | 3:2 at 50%, keep-out, pin sides, orientations, chains, layers | 396.90 x 264.60 um (fixed) at 49.9%, all met; 16 chains of 2,534 or 2,535 flops | `scripts/check_floorplan` on run p8 |
