@@ -28,7 +28,7 @@ Run p15, finished after the ECO stage: the posterior SRAMs in mirrored pairs alo
 | Floorplan | 3:2 at 50%, keep-out, pin sides, orientations, chains, layers | 396.90 x 264.60 um (fixed) at 49.9%, all met; 16 chains of 2,534 or 2,535 flops | `scripts/check_floorplan` on run p8 |
 | Routing (sign-off routing check) | no open, short or rule violation, nothing above M7 | run p5: 0 of 241,077 nets open, 0 shorts, 0 violations. The detailed routes of runs p10, p11 and p12 ended with no violation of their own; the check was not run on them | second whole sign-off run, run p5; the route stages of runs p10, p11 and p12 |
 | DRC (sign-off deck) | no marker in a judged rule | run p15 after the ECO stage: passes (216 of 1,080 windows, 44 min at `-j 2`). Run p13: passes; run p8 as routed: 17 markers at the pin edge of `u_p3`; run p5: 259 V1.S.3 markers | `signoff run --only drc` on run p15 and on run p13; run p8; run p5 |
-| Final netlist against the RTL (sign-off rtl check) | every register and macro input matches | 8,837 of 40,797 registers and 1,596 of 2,286 macro inputs do not. On run p7 the check alone leaves 532 registers before cloning and 8,908 plus the 1,596 macro inputs after it; the part that cloning adds is a tool item (the check loses cloned registers' partners), with equiv on the final netlist and the rtl check on the placed database standing in; the 532 are the design's (write-buffer slots behind registers that synthesis re-encodes), and a `[[retimed]]` entry for those registers, tried on run p11's placed database, still left 528, so it is not kept | both whole sign-off runs, run p5; `signoff run --only rtl` on run p7's stage databases (`runs/p7_rebuild.rst`) and on run p11's placed database |
+| Final netlist against the RTL (sign-off rtl check) | every register and macro input matches | run p15 after the ECO stage: 9,024 of 41,354 registers and 1,596 of 2,286 macro inputs do not (run p5: 8,837 of 40,797 and the same 1,596). On run p7 the check alone leaves 532 registers before cloning and 8,908 plus the 1,596 macro inputs after it; the part that cloning adds is a tool item (the check loses cloned registers' partners), with equiv on the final netlist and the rtl check on the placed database standing in; the 532 are the design's (write-buffer slots behind registers that synthesis re-encodes), and a `[[retimed]]` entry for those registers, tried on run p11's placed database, still left 528, so it is not kept | `signoff run --only rtl` on run p15 (22 min); both whole sign-off runs, run p5; `signoff run --only rtl` on run p7's stage databases (`runs/p7_rebuild.rst`) and on run p11's placed database |
 | Planned size (`cells` in the limits) | at most 428,000 cells in synthesis (twice the planned 214,000) | 204,357 counted by the check (215,690 synthesized cells with buffers) | `signoff run --only size` on the netlist of 37f33b4 (run p7's synthesis, 2026-12-21) |
 | Function checks of sign-off | lock, design, bench, coverage, mutants | all pass; mutants 29 of 30 and 18 of 20 in control logic (survivors in `runs/mutants_07f068c.rst`), coverage passes | whole sign-off run on commit 07f068c (run p5), and `signoff run --only bench,coverage,mutants` on the RTL of 37f33b4 and of 1915937 (the same three survivors) |
 | Reset, four-state | no control output unknown after reset | known from cycle 32 of reset on | `scripts/reset_xsim`, commit 07f068c |
@@ -57,7 +57,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 |---|---|
 | `make ci` | the test command: model tests and the project's own check tests (CI runs it through `.ci/run`) |
 | `bash tests/run_bench.sh` | the top-level bench, all runs, in Verilator, with the SRAM enable checker bound into the slice |
-| `make synth`, `make floorplan`, `make place`, `make tree`, `make cts`, `make groute`, `make route`, `make eco`, `make finish` | the flow, one checkpoint database a stage under `build/flow/`, eight threads |
+| `make synth`, `make floorplan`, `make place`, `make tree`, `make cts`, `make groute`, `make route`, `make eco`, `make touchup`, `make finish` | the flow, one checkpoint database a stage under `build/flow/`, eight threads; the ECO stage routes every signal net again from its guides, and the touch-up stage after it runs the hold patch and routes only the nets that it changes |
 | `make report-clock-tree`, `make check-fanout`, `make check-floorplan` | the project's own reports and checks on the flow's databases |
 | `make handoff`, `make check-views` | the hand-off views with their manifest, and the checks of the LEF against the GDS and netlist and of the Liberty views against the database's port slacks |
 | `make check-stage-balance`, `make stage-map` | stage balance of the routed block from the register map, and the map regenerated from the RTL |
