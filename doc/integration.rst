@@ -3,7 +3,7 @@ Integration notes
 
 ``ldpc_slice`` is delivered as a hard block: GDS, a LEF abstract, Liberty views at the SS, TT and FF corners (``ldpc_slice_slow.lib``, ``ldpc_slice_typical.lib`` and ``ldpc_slice_fast.lib``), the final netlist, DEF, SPEF, the clone list, the scan chain list and the SDC of each mode. ``make handoff`` writes them to ``build/handoff/`` with ``manifest.txt``, which gives each file's sha256, the commit and state of the checkout, and the flow build that the files came from. One SPEF serves all three corners, because the kit has a single set of extraction rules. The receive path instantiates sixteen copies, one per slice of the 49.7664 Gb/s stream. Ports, packets and registers are specified in "Interface of ldpc_slice", and these notes give what the chip needs around them.
 
-The block is not signed off. Run p14 is the latest layout on the fixed outline and the present power grid: run p11's placement, routed with no violation, taken through the ECO stage and finished. The checks quoted below are from run p11 as routed unless they name another run. The only layout taken through a whole sign-off run is run p5's, which predates both. What is still open is listed under "Status".
+The block is not signed off. Run p15 is the latest layout on the fixed outline and the present power grid: the RTL of commit 1915937 (rebalanced lanes), routed with no violation, taken through the ECO stage and finished. The checks quoted below are from run p15 unless they name another run. The only layout taken through a whole sign-off run is run p5's, which predates it. What is still open is listed under "Status".
 
 Physical
 --------
@@ -76,17 +76,17 @@ Clock and port budgets
 
 ``clk`` is the only functional clock, at 888 ps, with 27 ps of setup uncertainty and 10 ps of hold uncertainty in the block's SDC. Setup is timed at SS (0.63 V, 100 C) with 5% OCV, and hold at FF as well. The shift mode runs the same clock at 5.0 ns.
 
-Every port register is on the ungated clock, and port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip must therefore balance its clock to the distributor, the framer and the FFE against the block's insertion delay. We measured that delay with ``scripts/report_clock_tree`` on run p11's routed database, with its final SPEF:
+Every port register is on the ungated clock, and port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip must therefore balance its clock to the distributor, the framer and the FFE against the block's insertion delay. We measured that delay with ``scripts/report_clock_tree`` on run p15's final database after the ECO stage, with its final SPEF:
 
 ======== ============================== =========== ===========
 Corner   Registers, earliest to latest  Mean        Skew
 ======== ============================== =========== ===========
-SS       494.9 to 562.9 ps              529.4 ps    68.0 ps
-TT       370.4 to 429.8 ps              401.7 ps    59.3 ps
-FF       300.1 to 354.2 ps              329.0 ps    54.1 ps
+SS       469.5 to 544.5 ps              503.0 ps    75.0 ps
+TT       352.9 to 409.6 ps              379.8 ps    56.7 ps
+FF       284.0 to 334.9 ps              309.2 ps    50.9 ps
 ======== ============================== =========== ===========
 
-These figures are from run p11 as routed, without the ECO stage. The tree stage has balanced the branches to a common latency since run p9, which put about 150 ps at SS onto run p8's insertion delay (332.2 to 422.7 ps) and took its skew from 90.5 to 68.0 ps. The final figures come with the Liberty views of the signed-off layout. On run p5, sign-off's clocks check found the port registers within its bound of the mean at every corner.
+The tree stage has balanced the branches to a common latency since run p9, which put about 150 ps at SS onto run p8's insertion delay (332.2 to 422.7 ps). The SRAM clock pins arrive 0.5 to 44.8 ps before the register mean at SS. On run p15 sign-off's clocks check found the 156 port registers within 32.7 ps (SS), 26.0 ps (TT) and 24.0 ps (FF) of the mean, against its bound of 44.4 ps. The final figures come with the Liberty views of the signed-off layout.
 
 Budgets in the functional mode, all counted from that mean:
 
@@ -103,7 +103,7 @@ Ports                                                    Input delay       Outpu
 ``scan_out``                                                               200 / 0 ps        4 fF
 ======================================================== ================= ================= ===============================
 
-An input delay is the part of the cycle that the chip may use before the pin, and an output delay is the part that the chip needs after it. For example, at SS on run p11 a sample must reach the ``smp_*`` pins within 529.4 + 360 = 889.4 ps of the edge at ``clk``. A minimum of 0 means that the chip's data must not change before the clock reaches the block's registers. ``clk`` is also driven by ``BUFx4_ASAP7_75t_L``. In the shift mode every port has 1,000 ps, a fifth of the period, with the same drivers and loads.
+An input delay is the part of the cycle that the chip may use before the pin, and an output delay is the part that the chip needs after it. For example, at SS on run p15 a sample must reach the ``smp_*`` pins within 503.0 + 360 = 863.0 ps of the edge at ``clk``. A minimum of 0 means that the chip's data must not change before the clock reaches the block's registers. ``clk`` is also driven by ``BUFx4_ASAP7_75t_L``. In the shift mode every port has 1,000 ps, a fifth of the period, with the same drivers and loads.
 
 ``flow/constraints/ldpc_slice.sdc`` takes the mean arrival from the sign-off command's ``/opt/signoff/sdc.tcl`` (``at_mean_arrival``). A chip flow without that file must replace it by a clock latency of the mean above.
 
@@ -141,32 +141,29 @@ A reset discards the codeword being received, the decode, the output in progress
 Scan
 ----
 
-Every flop is a muxed scan flop, stitched into 16 chains in the layout. The chains exist only in the netlist, since in the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. ``scan_chains.txt`` of the hand-off is traced from the final netlist by ``scripts/scan_chains.py`` and lists each chain's flops in shift order, with its count of inverters and whether it is inverting. On run p5's final netlist the chains held 40,616 scan flops, 2,538 or 2,539 to a chain, and ``scripts/scan_shift_sim`` shifted a pattern through all 16 intact.
+Every flop is a muxed scan flop, stitched into 16 chains in the layout. The chains exist only in the netlist, since in the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. ``scan_chains.txt`` of the hand-off is traced from the final netlist by ``scripts/scan_chains.py`` and lists each chain's flops in shift order, with its count of inverters and whether it is inverting. On run p15's final netlist the chains hold 41,174 scan flops, 2,573 or 2,574 to a chain, and ``scripts/scan_shift_sim`` shifted a pattern through all 16 intact.
 
 The scan flops of ASAP7 have only an inverting output, so a chain inverts once at every flop, and a bit leaves ``scan_out`` inverted when its chain holds an odd number of flops and inverters. ``scripts/scan_shift_sim`` traces each chain of a netlist in the same way, reports it as inverting or upright and checks the shift against that. The pattern tool takes each chain's inversion from ``scan_chains.txt``.
 
 ``scan_en`` selects shift. It must be held at 0 in functional operation, and the sign-off modes hold it by case analysis (0 in ``func``, 1 in ``shift`` at 200 MHz). While it is 1 every clock gate is open and every SRAM's chip enable is held low, so the SRAMs are neither read nor written during shift. A change of ``scan_en`` is timed in neither sign-off mode. Its tree to about 40,000 scan flops does not settle within 888 ps (run p7's stage report, which times it at that period, misses by 518.6 ps on paths from ``scan_en`` to clock gates), so a capture cycle at the functional period is not supported. The margin at the shift period has not been measured.
 
-On run p11 as routed, ``scan_in[13]`` misses hold by 20.0 ps at SS at a rotator register's scan input (run p5: ``scan_in[5]``, 12.0 ps). The ECO stage now times the ports from the register nearest the mean clock arrival on the extracted layout, as sign-off does, and on run p13 every port met hold at every corner.
+On run p15 after the ECO stage every port meets setup and hold at every corner in both modes (the one hold miss at FF is between two registers inside the block). Earlier layouts missed hold at a scan input (run p14: ``scan_in[13]``, 5.5 ps at FF; run p5: ``scan_in[5]``, 12.0 ps at SS).
 
 Status
 ------
 
-The block is not signed off. The second whole sign-off run on run p5's layout ended with SIGNOFF FAIL on three pending rows that had nothing left under them, and with today's pending list its verdict is OPEN. Run p14, on the fixed outline and the present grid, has been routed, repaired by the ECO stage and judged by single sign-off checks. No views have been handed off from it, and the next layout will carry the rebalanced lanes. Each item still open, and what it means for the chip:
+The block is not signed off. The second whole sign-off run on run p5's layout ended with SIGNOFF FAIL on three pending rows that had nothing left under them, and with today's pending list its verdict is OPEN. Run p15, on the fixed outline and the present grid, has been routed, repaired by the ECO stage and judged by single sign-off checks: setup is met at every corner, electrical, clocks and drc pass, and the own checks of stage balance, Vt mix, fanout and scan shift pass. Its views have been written (``make handoff``) but are not the views of a signed-off layout. Each item still open, and what it means for the chip:
 
-========================== ==========================================================================================
-Item                       What it means for the chip
-========================== ==========================================================================================
-``ldpc_slice:slack``       Run p14 (run p12's layout through the ECO stage) misses setup inside the block by
-                           27.4 ps at SS (4 ends), and hold at ``scan_in[13]`` by 5.5 ps at FF and 3.6 ps at TT,
-                           so its views cannot close the chip at 888 ps yet.
-``ldpc_slice:electrical``  Run p14 has one pin over the 320 ps slew limit, the input of a ``scan_en`` tree buffer
-                           (386.5 ps at SS), in both modes.
-``ldpc_slice:rtl``         Sign-off's comparison of the final netlist with the RTL does not close, mostly because the
-                           check loses cloned registers. The final netlist is proven equal to the synthesized one and
-                           passes the bench, so the netlist, not the RTL, is the model for gate-level work.
-``stage_balance``          The specification's stage balance inside the block is missed on the RTL of 37f33b4 (runs
-                           p11 to p13: two or three stages more than 20% of the period below the slowest). The lanes
-                           were rebalanced on commit 1915937, which changes no port, schedule or latency; its layout
-                           (run p15) is not yet routed.
-========================== ==========================================================================================
+================================ ==========================================================================================
+Item                             What it means for the chip
+================================ ==========================================================================================
+``ldpc_slice:slack``             Run p15 after the ECO stage misses hold by 0.4 ps at FF on one path between two registers
+                                 inside the block (both modes); every port meets setup and hold. The touch-up stage after
+                                 the ECO stage is aimed at that path.
+``ldpc_slice:rtl``               Sign-off's comparison of the final netlist with the RTL does not close, mostly because the
+                                 check loses cloned registers. The final netlist is proven equal to the synthesized one and
+                                 passes the bench, so the netlist, not the RTL, is the model for gate-level work.
+``make check-views``             On run p15 the Liberty views give five output setup arcs 5.2 to 6.8 ps more slack than
+                                 the flat database (``tgt_mean[9]`` to ``[11]``), over the check's 5 ps tolerance; the
+                                 chip should time those outputs with that much less slack until the cause is found.
+================================ ==========================================================================================
