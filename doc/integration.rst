@@ -76,14 +76,14 @@ Clock and port budgets
 
 ``clk`` is the only functional clock, at 888 ps, with 27 ps of setup uncertainty and 10 ps of hold uncertainty in the block's SDC. Setup is timed at SS (0.63 V, 100 C) with 5% OCV, and hold at FF as well. The shift mode runs the same clock at 5.0 ns.
 
-Every port register is on the ungated clock, and port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip must therefore balance its clock to the distributor, the framer and the FFE against the block's insertion delay. We measured that delay with ``scripts/report_clock_tree`` on run p15's final database after the ECO stage, with its final SPEF:
+Every port register is on the ungated clock, and port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip must therefore balance its clock to the distributor, the framer and the FFE against the block's insertion delay. We measured that delay with ``scripts/report_clock_tree`` on run p15's final database after the touch-up stage, with its final SPEF:
 
 ======== ============================== =========== ===========
 Corner   Registers, earliest to latest  Mean        Skew
 ======== ============================== =========== ===========
 SS       469.5 to 544.5 ps              503.0 ps    75.0 ps
-TT       352.9 to 409.6 ps              379.8 ps    56.7 ps
-FF       284.0 to 334.9 ps              309.2 ps    50.9 ps
+TT       352.9 to 409.8 ps              379.8 ps    56.8 ps
+FF       284.0 to 335.0 ps              309.2 ps    51.1 ps
 ======== ============================== =========== ===========
 
 The tree stage has balanced the branches to a common latency since run p9, which put about 150 ps at SS onto run p8's insertion delay (332.2 to 422.7 ps). The SRAM clock pins arrive 0.5 to 44.8 ps before the register mean at SS. On run p15 sign-off's clocks check found the 156 port registers within 32.7 ps (SS), 26.0 ps (TT) and 24.0 ps (FF) of the mean, against its bound of 44.4 ps. The final figures come with the Liberty views of the signed-off layout.
@@ -147,19 +147,16 @@ The scan flops of ASAP7 have only an inverting output, so a chain inverts once a
 
 ``scan_en`` selects shift. It must be held at 0 in functional operation, and the sign-off modes hold it by case analysis (0 in ``func``, 1 in ``shift`` at 200 MHz). While it is 1 every clock gate is open and every SRAM's chip enable is held low, so the SRAMs are neither read nor written during shift. A change of ``scan_en`` is timed in neither sign-off mode. Its tree to about 40,000 scan flops does not settle within 888 ps (run p7's stage report, which times it at that period, misses by 518.6 ps on paths from ``scan_en`` to clock gates), so a capture cycle at the functional period is not supported. The margin at the shift period has not been measured.
 
-On run p15 after the ECO stage every port meets setup and hold at every corner in both modes (the one hold miss at FF is between two registers inside the block). Earlier layouts missed hold at a scan input (run p14: ``scan_in[13]``, 5.5 ps at FF; run p5: ``scan_in[5]``, 12.0 ps at SS).
+On run p15 every port meets setup and hold at every corner in both modes. Earlier layouts missed hold at a scan input (run p14: ``scan_in[13]``, 5.5 ps at FF; run p5: ``scan_in[5]``, 12.0 ps at SS).
 
 Status
 ------
 
-The block is not signed off. The second whole sign-off run on run p5's layout ended with SIGNOFF FAIL on three pending rows that had nothing left under them, and with today's pending list its verdict is OPEN. Run p15, on the fixed outline and the present grid, has been routed, repaired by the ECO stage and judged by single sign-off checks: setup is met at every corner, electrical, clocks and drc pass, and the own checks of stage balance, Vt mix, fanout and scan shift pass. Its views have been written (``make handoff``) but are not the views of a signed-off layout. Each item still open, and what it means for the chip:
+The block is not signed off. The second whole sign-off run on run p5's layout ended with SIGNOFF FAIL on three pending rows that had nothing left under them, and with today's pending list its verdict is OPEN. Run p15, on the fixed outline and the present grid, has been routed, repaired by the ECO and touch-up stages and judged by single sign-off checks: slack, electrical and clocks pass at every corner in both modes (setup +8.1 ps at SS, hold +4.7 ps at FF), drc passes, and the own checks of stage balance, Vt mix, fanout and scan shift pass. Its views have been written (``make handoff``) but are not the views of a signed-off layout, since no whole sign-off run has judged it. Each item still open, and what it means for the chip:
 
 ================================ ==========================================================================================
 Item                             What it means for the chip
 ================================ ==========================================================================================
-``ldpc_slice:slack``             Run p15 after the ECO stage misses hold by 0.4 ps at FF on one path between two registers
-                                 inside the block (both modes); every port meets setup and hold. The touch-up stage after
-                                 the ECO stage is aimed at that path.
 ``ldpc_slice:rtl``               Sign-off's comparison of the final netlist with the RTL does not close, mostly because the
                                  check loses cloned registers. The final netlist is proven equal to the synthesized one and
                                  passes the bench, so the netlist, not the RTL, is the model for gate-level work.

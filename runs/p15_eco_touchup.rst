@@ -15,7 +15,7 @@ Before its repairs the stage read 14 setup ends failing at SS with ``scan_en`` a
 - put 52 delay cells on 108 ends under the 5 ps hold margin, with none left;
 - legalized 289 new, resized or moved cells, routed 586 nets again globally (no overflow), and routed every signal net in detail from the guides, with no violation at the end and no restart on DRT-1231.
 
-The stage took 69 minutes (10:42 to 11:51 UTC), finishing 12 minutes.
+The stage took 71 minutes (10:40 to 11:51 UTC) after a 2 minute extraction, finishing 12 minutes.
 
 Sign-off on the ECO stage's result
 ----------------------------------
@@ -69,4 +69,34 @@ Touch-up stage (commit cdfb466)
 
 The ECO stage routes every signal net again, so a second pass of it would draw a new detailed route and move timing by a few ps everywhere. The touch-up stage instead runs the hold patch on the ECO stage's routed database (with its own extraction) and routes only the nets that it changes beside the wires that stay.
 
-The stage is running; its results are not yet in.
+On run p15 (``make touchup``, then ``make finish``):
+
+- The extraction of the ECO stage's database (``flow/extract_stage.tcl``) took 2 minutes, the stage 39 (13:07 to 13:46 UTC), finishing with its three views 13.
+- The hold patch found 50 ends under its 5 ps margin at some corner and put a delay cell on each, leaving ``u_mapper.g_slice[7].square_s1[2]`` at 3.2 ps; its second round found 35 ends under the margin (ends whose slack the first round's cells moved) and put 32 more, with none left. The 82 new cells were legalized with every other cell locked, 108 nets lost their wires, and the incremental global route used 503 of 9.4 million track units, with no overflow.
+- The detailed route read the other nets' wires as they were and ended with no violation (105 after its first iteration, 18 min of routing, peak 30.1 GB), and no antenna violation.
+
+Sign-off on the touch-up stage's result
+---------------------------------------
+
+``signoff run signoff/ldpc_slice.toml --only slack,electrical,clocks -j 3`` and ``--only drc -j 2``, in folders of their own, side by side, on the finished database of ``make finish`` (which now starts from the touch-up stage):
+
+============================== =============================================================
+Check                          Result
+============================== =============================================================
+Setup, func, SS / TT / FF      +8.1 / +183.3 / +264.2 ps, met; shift mode +3,588.6 ps at SS
+Hold, SS / TT / FF             +10.0 / +11.3 / +4.7 ps, met in both modes
+Slack check                    every item passes; the check fails only its pending row,
+                               which had nothing left under it and is removed
+Electrical                     passes (13 of 13 items): slew worst 306.2 ps at SS
+                               (``place33710/A``)
+============================== =============================================================
+
+The worst setup path is the ECO stage's (rotator 3's pass-2 ``g_low[14].copy[3]`` to group 0's pass-2 ``posterior[216]``), so the touch-up stage cost no setup. The worst hold path is now rotator 1's pass-2 ``g_high[1].copy[0]`` to its ``coarse_s1[11]`` at FF, +4.7 ps. The clocks and drc results on this database are given below once in.
+
+Own checks on the touch-up stage's result:
+
+- ``scripts/check_stage_balance`` with the final SPEF: passes, the same nine figures as after the ECO stage (732.8 to 813.0 ps).
+- ``scripts/check_vt_mix``: passes, SLVT 0.28% of 233,279 cells.
+- ``scripts/report_clock_tree``: registers 469.5 to 544.5 ps at SS (skew 75.0 ps), 352.9 to 409.8 ps at TT (56.8), 284.0 to 335.0 ps at FF (51.1).
+- ``scripts/scan_shift_sim`` (``make check-scan``): 16 chains, 41,174 scan flops shifted intact.
+- ``make check-views``: ``scripts/check_pins`` passes; ``scripts/check_port_views`` fails on the same five ``tgt_mean`` output setup arcs as after the ECO stage (+5.2 to +6.8 ps against the 5 ps tolerance). This is a listed miss.

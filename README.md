@@ -2,11 +2,11 @@
 
 `ldpc_slice` is one downstream LDPC decoder slice of a 50G-PON ONU receiver, implemented as a flat ASAP7 block at 1.125 GHz (888 ps) with ten SRAM macros. It maps FFE samples to 4-bit channel LLRs with a context-dependent quadratic, decodes each 17,280-bit codeword of the LDPC(17280, 14592) code with four iterations of layered offset min-sum on 64 check-node lanes, and sends the information bits out at a fixed latency. An estimator refits the mapper coefficients from the decoded traffic and sends level targets back to the FFE.
 
-The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The last whole sign-off run (run p5's layout, second run, `runs/p5_signoff.rst`) completed with SIGNOFF FAIL on three pending rows that had nothing left under them; with the list as it now stands its verdict is OPEN. The current layout is run p15 (`runs/p15_eco_touchup.rst`): the RTL of commit 1915937, whose lanes were rebalanced for stage balance, built with `make` through detailed routing and taken through the ECO stage of commit 280d8ba. On it sign-off's slack check meets setup at every corner in both modes and misses hold by 0.4 ps at FF on one end; electrical, clocks and drc pass, and so do the own checks of stage balance, Vt mix, fanout and scan shift. These figures are from `--only` checks, not from a whole sign-off run. The touch-up stage (commit cdfb466) is aimed at the one hold miss; its result is given below once checked. Run p15's stages up to detailed routing ran with the flow scripts of merge 6047164, which equal the main line's in every stage stamp up to detailed routing.
+The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The last whole sign-off run (run p5's layout, second run, `runs/p5_signoff.rst`) completed with SIGNOFF FAIL on three pending rows that had nothing left under them; with the list as it now stands its verdict is OPEN. The current layout is run p15 (`runs/p15_eco_touchup.rst`): the RTL of commit 1915937, whose lanes were rebalanced for stage balance, built with `make` through detailed routing, the ECO stage (commit 280d8ba) and the touch-up stage (commit cdfb466), and finished. On it sign-off's slack, electrical and clocks checks pass at every corner in both modes (setup +8.1 ps at SS, hold +4.7 ps at FF), drc passes (on the ECO stage's result, before the touch-up's 82 delay cells), and so do the own checks of stage balance, Vt mix, fanout and scan shift. These figures are from `--only` checks, not from a whole sign-off run; the rtl check stays open as a tool item, and the port-view check misses on five output arcs. Run p15's stages up to detailed routing ran with the flow scripts of merge 6047164, which equal the main line's in every stage stamp up to detailed routing.
 
-![Layout of run p15, finished after the ECO stage](runs/layout_p15_eco.png)
+![Layout of run p15, finished after the touch-up stage](runs/layout_p15_final.png)
 
-Run p15, finished after the ECO stage: the posterior SRAMs in mirrored pairs along the north edge with the rotators in their channels, the check-state SRAMs on the east edge, the decoded-bit and histogram SRAMs in the south corners, the eight lane groups in columns under the posterior row, registers in red, and the monitor keep-out at 40% of the width and a third of the height. Wires and fill are not drawn.
+Run p15, finished after the touch-up stage: the posterior SRAMs in mirrored pairs along the north edge with the rotators in their channels, the check-state SRAMs on the east edge, the decoded-bit and histogram SRAMs in the south corners, the eight lane groups in columns under the posterior row, registers in red, and the monitor keep-out at 40% of the width and a third of the height. Wires and fill are not drawn.
 
 ## Targets and measured results
 
@@ -16,14 +16,14 @@ Run p15, finished after the ECO stage: the posterior SRAMs in mirrored pairs alo
 | Codeword latency (last beat to first byte) | at most 6,200 cycles, identical | 5,610, spread 0 | signoff bench, run `workload`, commit 07f068c |
 | Mapper latency (port to write buffer) | at most 9 cycles | 4 | latency monitor in the RTL, signoff bench, commit 07f068c |
 | Sustained run at 128 lanes | 6,000 interval, fixed latency | 6,000, latency 4,536, spread 0 | `tests/run_bench_128.sh`, commit 3501b49 |
-| Clock, setup at SS with OCV | 888 ps, slack 0 or more | run p15 (ECO stage): +8.1 ps at SS, +183.3 at TT, +264.2 at FF, both modes met; the worst path from rotator 3's pass-2 `g_low[14].copy[3]` to group 0's pass-2 `posterior[216]`. Run p14: -27.4 ps, 4 ends. Run p12 as routed: -60.7 ps, 36 ends. Run p13: -757.1 ps on nets that the ECO stage changed and timed with no wire. Run p5 (last whole run): -290.9 ps | `signoff run --only slack` on run p15 after the ECO stage of commit 280d8ba (`runs/p15_eco_touchup.rst`), on runs p14 and p13 (`runs/p13_eco_trials.rst`) and on run p12 as routed; run p5 |
-| Hold at FF | slack 0 or more | run p15 (ECO stage): -0.4 ps at FF on one end (rotator 2's pass-1 `g_high[9].copy[0]` to its `coarse_s1[105]`), both modes; +7.8 ps at SS, +9.9 ps at TT. The touch-up stage (commit cdfb466) is aimed at that end. Run p14: -5.5 ps at FF on `scan_in[13]`; run p13: met at every corner; run p12 as routed: -17.0 ps at FF | `signoff run --only slack` on run p15 after the ECO stage, on runs p14 and p13 and on run p12 as routed |
-| Slew (sign-off electrical) | 320 ps at every pin | run p15 (ECO stage): passes at every corner in both modes, worst 306.2 ps at SS (`place33710/A`), no pin over the capacitance limit, a buffer at every port. Run p14: one pin over (386.5 ps); run p12 as routed: 225 pins over at SS | `signoff run --only electrical` on run p15 after the ECO stage, on run p14 and on run p12 as routed |
-| Scan shift through every chain | every chain shifts | 16 chains, 41,174 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the final netlist of run p15 after the ECO stage (`make check-scan`) |
-| Clock tree (own report) | no limit of its own; sign-off's clocks check: clock-pin slew 60 ps at TT, port registers within 5% of the mean | run p15 (ECO stage), with the final SPEF: registers 469.5 to 544.5 ps at SS (skew 75.0 ps), 352.9 to 409.6 ps at TT (56.7), 284.0 to 334.9 ps at FF (50.9); SRAMs 0.5 to 44.8 ps before the register mean at SS. Sign-off's clocks check passes (10 of 10: clock-pin slew 44.8 ps at TT, port-register skew at most 32.7 ps against 44.4 ps) | `scripts/report_clock_tree` and `signoff run --only clocks` on run p15 after the ECO stage |
-| Stage balance after routing | within 20% | passes on run p15 (the lanes of commit 1915937): nine mapper and lane stages between 732.8 ps (pass 1 s2) and 813.0 ps (pass 2 s2), within 177.6 ps. Missed on the RTL of 37f33b4: run p14 with pass 2 s3 at 866.0 ps and two stages below the floor | `scripts/check_stage_balance` with the final SPEF on run p15 after the ECO stage (`runs/p15_eco_touchup.rst`); runs p14 and p12 |
+| Clock, setup at SS with OCV | 888 ps, slack 0 or more | run p15 (touch-up stage): +8.1 ps at SS, +183.3 at TT, +264.2 at FF, both modes met; the worst path from rotator 3's pass-2 `g_low[14].copy[3]` to group 0's pass-2 `posterior[216]` (the same after the ECO stage alone). Run p14: -27.4 ps, 4 ends. Run p12 as routed: -60.7 ps, 36 ends. Run p13: -757.1 ps on nets that the ECO stage changed and timed with no wire. Run p5 (last whole run): -290.9 ps | `signoff run --only slack` on run p15 after the touch-up stage of commit cdfb466 and after the ECO stage of commit 280d8ba (`runs/p15_eco_touchup.rst`), on runs p14 and p13 (`runs/p13_eco_trials.rst`) and on run p12 as routed; run p5 |
+| Hold at FF | slack 0 or more | run p15 (touch-up stage): +4.7 ps at FF, +10.0 ps at SS, +11.3 ps at TT, both modes met. After the ECO stage alone: -0.4 ps at FF on one end. Run p14: -5.5 ps at FF on `scan_in[13]`; run p13: met at every corner; run p12 as routed: -17.0 ps at FF | `signoff run --only slack` on run p15 after the touch-up stage and after the ECO stage, on runs p14 and p13 and on run p12 as routed |
+| Slew (sign-off electrical) | 320 ps at every pin | run p15 (touch-up stage): passes at every corner in both modes, worst 306.2 ps at SS (`place33710/A`), no pin over the capacitance limit, a buffer at every port. Run p14: one pin over (386.5 ps); run p12 as routed: 225 pins over at SS | `signoff run --only electrical` on run p15 after the touch-up stage and after the ECO stage, on run p14 and on run p12 as routed |
+| Scan shift through every chain | every chain shifts | 16 chains, 41,174 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the final netlist of run p15 after the touch-up stage and after the ECO stage (`make check-scan`) |
+| Clock tree (own report) | no limit of its own; sign-off's clocks check: clock-pin slew 60 ps at TT, port registers within 5% of the mean | run p15 (touch-up stage), with the final SPEF: registers 469.5 to 544.5 ps at SS (skew 75.0 ps), 352.9 to 409.8 ps at TT (56.8), 284.0 to 335.0 ps at FF (51.1); SRAMs 0.5 to 44.8 ps before the register mean at SS. Sign-off's clocks check passes (10 of 10: clock-pin slew 44.8 ps at TT, port-register skew at most 32.7 ps against 44.4 ps) | `scripts/report_clock_tree` on run p15 after the touch-up stage, `signoff run --only clocks` on run p15 after the ECO stage |
+| Stage balance after routing | within 20% | passes on run p15 (the lanes of commit 1915937): nine mapper and lane stages between 732.8 ps (pass 1 s2) and 813.0 ps (pass 2 s2), within 177.6 ps. Missed on the RTL of 37f33b4: run p14 with pass 2 s3 at 866.0 ps and two stages below the floor | `scripts/check_stage_balance` with the final SPEF on run p15 after the touch-up stage and after the ECO stage, the same figures (`runs/p15_eco_touchup.rst`); runs p14 and p12 |
 | Fanout after placement | at most 24 loads | 41,174 registers within 24, 494 clones, each with its original, the original's loads before cloning, its own loads after and the placed slack that called for it | `scripts/check_fanout` on run p15's cloning database (`runs/p15_clones.txt`) |
-| SLVT share | at most 25% of cells | 0.28% of 233,197 cells on run p15 after the ECO stage (run p14: 0.77% of 234,825) | `scripts/check_vt_mix` on run p15 and on run p14 |
+| SLVT share | at most 25% of cells | 0.28% of 233,279 cells on run p15 after the touch-up stage (0.28% of 233,197 after the ECO stage; run p14: 0.77% of 234,825) | `scripts/check_vt_mix` on run p15 and on run p14 |
 | Static IR drop | at most 3% per rail | run p8 (grid with M2 rails, M5 at 10.8 um): VDD 2.23%, VSS 1.85%, the ir check passes. Run p5 (old grid): VDD 1.91%, VSS 1.88%. Both fed at the 481 points where the chip's M8 straps cross the M7 pins, SRAMs at the specification's power, so an estimate | `signoff run --only ir` on run p8 as routed (`runs/p8_grid.rst`); sign-off ir check, run p5 |
 | Floorplan | 3:2 at 50%, keep-out, pin sides, orientations, chains, layers | 396.90 x 264.60 um (fixed) at 49.9%, all met; 16 chains of 2,534 or 2,535 flops | `scripts/check_floorplan` on run p8 |
 | Routing (sign-off routing check) | no open, short or rule violation, nothing above M7 | run p5: 0 of 241,077 nets open, 0 shorts, 0 violations. The detailed routes of runs p10, p11 and p12 ended with no violation of their own; the check was not run on them | second whole sign-off run, run p5; the route stages of runs p10, p11 and p12 |
@@ -63,7 +63,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make check-stage-balance`, `make stage-map` | stage balance of the routed block from the register map, and the map regenerated from the RTL |
 | `make signoff` | the whole sign-off run and the project's own checks |
 
-From a clean checkout, `make finish ECO=0` took 3 h 33 min on run p11 with eight threads, with two trial global routes beside it: synthesis 4 min, floorplan to the tree 21 min, the repair stage 17 min, global route 85 min, detailed route 72 min and finishing 14 min. The ECO stage took 1 h 34 min and 1 h 40 min on runs p13 and p14, beside other runs (its detailed route from the guides 1 h 05 min and 1 h 09 min, peak 31.6 GB), and a whole sign-off run took 4 h 26 min on run p5, so `make signoff` is best run in two parts, `make finish` and then `make signoff`, which starts from the finished layout.
+From a clean checkout, `make finish ECO=0` took 3 h 33 min on run p11 with eight threads, with two trial global routes beside it: synthesis 4 min, floorplan to the tree 21 min, the repair stage 17 min, global route 85 min, detailed route 72 min and finishing 14 min. The ECO stage took 1 h 34 min and 1 h 40 min on runs p13 and p14, beside other runs (its detailed route from the guides 1 h 05 min and 1 h 09 min, peak 31.6 GB), and 1 h 11 min on run p15 after a 2 min extraction; on run p15 the extraction of its result took 2 min, the touch-up stage 39 min (peak 30.1 GB) and finishing with its three views 13 min, and a whole sign-off run took 4 h 26 min on run p5, so `make signoff` is best run in two parts, `make finish` and then `make signoff`, which starts from the finished layout.
 
 ## Layout of the repository
 
