@@ -89,9 +89,11 @@ Slack check                    every item passes; the check fails only its pendi
                                which had nothing left under it and is removed
 Electrical                     passes (13 of 13 items): slew worst 306.2 ps at SS
                                (``place33710/A``)
+Clocks                         passes (10 of 10 items)
+DRC                            passes (3 of 3 items)
 ============================== =============================================================
 
-The worst setup path is the ECO stage's (rotator 3's pass-2 ``g_low[14].copy[3]`` to group 0's pass-2 ``posterior[216]``), so the touch-up stage cost no setup. The worst hold path is now rotator 1's pass-2 ``g_high[1].copy[0]`` to its ``coarse_s1[11]`` at FF, +4.7 ps. The clocks and drc results on this database are given below once in.
+The worst setup path is the ECO stage's (rotator 3's pass-2 ``g_low[14].copy[3]`` to group 0's pass-2 ``posterior[216]``), so the touch-up stage cost no setup. The worst hold path is now rotator 1's pass-2 ``g_high[1].copy[0]`` to its ``coarse_s1[11]`` at FF, +4.7 ps. On the same database the clocks check passes (10 of 10 items) and the drc check passes (3 of 3 items, 216 of 1,080 windows, 45 min at ``-j 2``).
 
 Own checks on the touch-up stage's result:
 

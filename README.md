@@ -2,7 +2,7 @@
 
 `ldpc_slice` is one downstream LDPC decoder slice of a 50G-PON ONU receiver, implemented as a flat ASAP7 block at 1.125 GHz (888 ps) with ten SRAM macros. It maps FFE samples to 4-bit channel LLRs with a context-dependent quadratic, decodes each 17,280-bit codeword of the LDPC(17280, 14592) code with four iterations of layered offset min-sum on 64 check-node lanes, and sends the information bits out at a fixed latency. An estimator refits the mapper coefficients from the decoded traffic and sends level targets back to the FFE.
 
-The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The last whole sign-off run (run p5's layout, second run, `runs/p5_signoff.rst`) completed with SIGNOFF FAIL on three pending rows that had nothing left under them; with the list as it now stands its verdict is OPEN. The current layout is run p15 (`runs/p15_eco_touchup.rst`): the RTL of commit 1915937, whose lanes were rebalanced for stage balance, built with `make` through detailed routing, the ECO stage (commit 280d8ba) and the touch-up stage (commit cdfb466), and finished. On it sign-off's slack, electrical and clocks checks pass at every corner in both modes (setup +8.1 ps at SS, hold +4.7 ps at FF), drc passes (on the ECO stage's result, before the touch-up's 82 delay cells), and so do the own checks of stage balance, Vt mix, fanout and scan shift. These figures are from `--only` checks, not from a whole sign-off run; the rtl check stays open as a tool item, and the port-view check misses on five output arcs. Run p15's stages up to detailed routing ran with the flow scripts of merge 6047164, which equal the main line's in every stage stamp up to detailed routing.
+The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The last whole sign-off run (run p5's layout, second run, `runs/p5_signoff.rst`) completed with SIGNOFF FAIL on three pending rows that had nothing left under them; with the list as it now stands its verdict is OPEN. The current layout is run p15 (`runs/p15_eco_touchup.rst`): the RTL of commit 1915937, whose lanes were rebalanced for stage balance, built with `make` through detailed routing, the ECO stage (commit 280d8ba) and the touch-up stage (commit cdfb466), and finished. On it sign-off's slack, electrical and clocks checks pass at every corner in both modes (setup +8.1 ps at SS, hold +4.7 ps at FF), drc passes, and so do the own checks of stage balance, Vt mix, fanout and scan shift. These figures are from `--only` checks, not from a whole sign-off run; the rtl check stays open as a tool item, and the port-view check misses on five output arcs. Run p15's stages up to detailed routing ran with the flow scripts of merge 6047164, which equal the main line's in every stage stamp up to detailed routing.
 
 ![Layout of run p15, finished after the touch-up stage](runs/layout_p15_final.png)
 
@@ -20,14 +20,14 @@ Run p15, finished after the touch-up stage: the posterior SRAMs in mirrored pair
 | Hold at FF | slack 0 or more | run p15 (touch-up stage): +4.7 ps at FF, +10.0 ps at SS, +11.3 ps at TT, both modes met. After the ECO stage alone: -0.4 ps at FF on one end. Run p14: -5.5 ps at FF on `scan_in[13]`; run p13: met at every corner; run p12 as routed: -17.0 ps at FF | `signoff run --only slack` on run p15 after the touch-up stage and after the ECO stage, on runs p14 and p13 and on run p12 as routed |
 | Slew (sign-off electrical) | 320 ps at every pin | run p15 (touch-up stage): passes at every corner in both modes, worst 306.2 ps at SS (`place33710/A`), no pin over the capacitance limit, a buffer at every port. Run p14: one pin over (386.5 ps); run p12 as routed: 225 pins over at SS | `signoff run --only electrical` on run p15 after the touch-up stage and after the ECO stage, on run p14 and on run p12 as routed |
 | Scan shift through every chain | every chain shifts | 16 chains, 41,174 scan flops shifted intact | `scripts/scan_shift_sim` (Verilator) on the final netlist of run p15 after the touch-up stage and after the ECO stage (`make check-scan`) |
-| Clock tree (own report) | no limit of its own; sign-off's clocks check: clock-pin slew 60 ps at TT, port registers within 5% of the mean | run p15 (touch-up stage), with the final SPEF: registers 469.5 to 544.5 ps at SS (skew 75.0 ps), 352.9 to 409.8 ps at TT (56.8), 284.0 to 335.0 ps at FF (51.1); SRAMs 0.5 to 44.8 ps before the register mean at SS. Sign-off's clocks check passes (10 of 10: clock-pin slew 44.8 ps at TT, port-register skew at most 32.7 ps against 44.4 ps) | `scripts/report_clock_tree` on run p15 after the touch-up stage, `signoff run --only clocks` on run p15 after the ECO stage |
+| Clock tree (own report) | no limit of its own; sign-off's clocks check: clock-pin slew 60 ps at TT, port registers within 5% of the mean | run p15 (touch-up stage), with the final SPEF: registers 469.5 to 544.5 ps at SS (skew 75.0 ps), 352.9 to 409.8 ps at TT (56.8), 284.0 to 335.0 ps at FF (51.1); SRAMs 0.5 to 44.8 ps before the register mean at SS. Sign-off's clocks check passes (10 of 10: clock-pin slew 44.8 ps at TT, port-register skew at most 32.7 ps against 44.4 ps) | `scripts/report_clock_tree` on run p15 after the touch-up stage, `signoff run --only clocks` on run p15 after the touch-up stage and after the ECO stage |
 | Stage balance after routing | within 20% | passes on run p15 (the lanes of commit 1915937): nine mapper and lane stages between 732.8 ps (pass 1 s2) and 813.0 ps (pass 2 s2), within 177.6 ps. Missed on the RTL of 37f33b4: run p14 with pass 2 s3 at 866.0 ps and two stages below the floor | `scripts/check_stage_balance` with the final SPEF on run p15 after the touch-up stage and after the ECO stage, the same figures (`runs/p15_eco_touchup.rst`); runs p14 and p12 |
 | Fanout after placement | at most 24 loads | 41,174 registers within 24, 494 clones, each with its original, the original's loads before cloning, its own loads after and the placed slack that called for it | `scripts/check_fanout` on run p15's cloning database (`runs/p15_clones.txt`) |
 | SLVT share | at most 25% of cells | 0.28% of 233,279 cells on run p15 after the touch-up stage (0.28% of 233,197 after the ECO stage; run p14: 0.77% of 234,825) | `scripts/check_vt_mix` on run p15 and on run p14 |
 | Static IR drop | at most 3% per rail | run p8 (grid with M2 rails, M5 at 10.8 um): VDD 2.23%, VSS 1.85%, the ir check passes. Run p5 (old grid): VDD 1.91%, VSS 1.88%. Both fed at the 481 points where the chip's M8 straps cross the M7 pins, SRAMs at the specification's power, so an estimate | `signoff run --only ir` on run p8 as routed (`runs/p8_grid.rst`); sign-off ir check, run p5 |
 | Floorplan | 3:2 at 50%, keep-out, pin sides, orientations, chains, layers | 396.90 x 264.60 um (fixed) at 49.9%, all met; 16 chains of 2,534 or 2,535 flops | `scripts/check_floorplan` on run p8 |
 | Routing (sign-off routing check) | no open, short or rule violation, nothing above M7 | run p5: 0 of 241,077 nets open, 0 shorts, 0 violations. The detailed routes of runs p10, p11 and p12 ended with no violation of their own; the check was not run on them | second whole sign-off run, run p5; the route stages of runs p10, p11 and p12 |
-| DRC (sign-off deck) | no marker in a judged rule | run p15 after the ECO stage: passes (216 of 1,080 windows, 44 min at `-j 2`). Run p13: passes; run p8 as routed: 17 markers at the pin edge of `u_p3`; run p5: 259 V1.S.3 markers | `signoff run --only drc` on run p15 and on run p13; run p8; run p5 |
+| DRC (sign-off deck) | no marker in a judged rule | run p15 after the touch-up stage: passes (216 of 1,080 windows, 45 min at `-j 2`), as after the ECO stage. Run p13: passes; run p8 as routed: 17 markers at the pin edge of `u_p3`; run p5: 259 V1.S.3 markers | `signoff run --only drc` on run p15 and on run p13; run p8; run p5 |
 | Final netlist against the RTL (sign-off rtl check) | every register and macro input matches | run p15 after the ECO stage: 9,024 of 41,354 registers and 1,596 of 2,286 macro inputs do not (run p5: 8,837 of 40,797 and the same 1,596). On run p7 the check alone leaves 532 registers before cloning and 8,908 plus the 1,596 macro inputs after it; the part that cloning adds is a tool item (the check loses cloned registers' partners), with equiv on the final netlist and the rtl check on the placed database standing in; the 532 are the design's (write-buffer slots behind registers that synthesis re-encodes), and a `[[retimed]]` entry for those registers, tried on run p11's placed database, still left 528, so it is not kept | `signoff run --only rtl` on run p15 (22 min); both whole sign-off runs, run p5; `signoff run --only rtl` on run p7's stage databases (`runs/p7_rebuild.rst`) and on run p11's placed database |
 | Planned size (`cells` in the limits) | at most 428,000 cells in synthesis (twice the planned 214,000) | 204,357 counted by the check (215,690 synthesized cells with buffers) | `signoff run --only size` on the netlist of 37f33b4 (run p7's synthesis, 2026-12-21) |
 | Function checks of sign-off | lock, design, bench, coverage, mutants | all pass; mutants 29 of 30 and 18 of 20 in control logic (survivors in `runs/mutants_07f068c.rst`), coverage passes | whole sign-off run on commit 07f068c (run p5), and `signoff run --only bench,coverage,mutants` on the RTL of 37f33b4 and of 1915937 (the same three survivors) |
