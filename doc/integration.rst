@@ -161,6 +161,8 @@ Item                             What it means for the chip
                                  check loses cloned registers. The final netlist is proven equal to the synthesized one and
                                  passes the bench, so the netlist, not the RTL, is the model for gate-level work.
 ``make check-views``             On run p15 the Liberty views give five output setup arcs 5.2 to 6.8 ps more slack than
-                                 the flat database (``tgt_mean[9]`` to ``[11]``), over the check's 5 ps tolerance; the
-                                 chip should time those outputs with that much less slack until the cause is found.
+                                 the flat database (``tgt_mean[9]`` to ``[11]``), over the check's 5 ps tolerance: their output
+                                 buffers sit far from the pins, and the views leave out most of the port wire's resistive
+                                 delay (24.5 ps at SS on ``tgt_mean[10]``). The chip should time those outputs with 7 ps
+                                 less slack than the views give.
 ================================ ==========================================================================================

@@ -62,7 +62,7 @@ Own checks on the ECO stage's result
 - ``scripts/report_clock_tree`` with the final SPEF: registers 469.5 to 544.5 ps at SS (skew 75.0 ps, mean 503.0), 352.9 to 409.6 ps at TT (56.7), 284.0 to 334.9 ps at FF (50.9); the SRAM clock pins 0.5 to 44.8 ps before the register mean at SS.
 - ``scripts/scan_shift_sim`` on the final netlist: 16 chains, 41,174 scan flops shifted intact.
 - ``scripts/check_fanout`` on the cloning database: 41,174 registers drive at most 24 loads, 494 clones, each joined with the cloning stage's list (the original's loads before cloning, the clone's loads after, the placed slack that called for it), in ``p15_clones.txt``. The copies come from 121 registers, the most from the estimator's ``bin_slot`` (83) and ``bin_index[0]`` (46); the originals had up to 1,930 loads, and the slack that called for a copy was 50.7 to 568.8 ps, so every copy was made for the fanout limit, none for slack.
-- ``make check-views`` on the hand-off of this layout: ``scripts/check_pins`` passes (136 pins, 356 shapes). ``scripts/check_port_views`` **fails** on five output setup arcs, where the views give 5.2 to 6.8 ps more slack than the database (the tolerance is 5 ps): ``tgt_mean[9]``, ``[10]`` and ``[11]`` at SS, ``tgt_mean[10]`` at TT and FF. Every input arc agrees within 0.1 ps. The cause has not been found; the ``tgt_*`` ports carry the largest load of the SDC (20 fF), and at that load the view's tables have an index point at 23.04 fF, so table interpolation alone does not explain it.
+- ``make check-views`` on the hand-off of this layout: ``scripts/check_pins`` passes (136 pins, 356 shapes). ``scripts/check_port_views`` **fails** on five output setup arcs, where the views give 5.2 to 6.8 ps more slack than the database (the tolerance is 5 ps): ``tgt_mean[9]``, ``[10]`` and ``[11]`` at SS, ``tgt_mean[10]`` at TT and FF. Every input arc agrees within 0.1 ps. A session at SS on the final database and SPEF, with the views' constraints, shows the cause on ``tgt_mean[10]``: its output buffer (``output102``, a BUFx2) drives 3.8 fF of wire to the pin besides the 20 fF load, and that wire adds 24.5 ps from the buffer's output to the pin (slew 159 to 173 ps), where ``tgt_mean[5]``'s buffer has 0.3 fF of wire and 2.4 ps. The view carries that wire only as the pin's capacitance (3.8056 fF), and its clock-to-output at 23.8 fF is about 6.5 ps below the database's arrival of 634.3 ps, so the view leaves out most of the wire's resistive delay. The remedy is in the layout: the buffers of these ports are placed far from their pins. It is not applied on run p15.
 
 Touch-up stage (commit cdfb466)
 -------------------------------
