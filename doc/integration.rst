@@ -64,12 +64,12 @@ Supply pins and feed points
 
 ``VDD`` and ``VSS`` are block pins on the M7 straps, 37 straps of each net. ``VSS`` straps are centred at x = 4.160 + 10.8 *k* um and ``VDD`` straps at x = 5.248 + 10.8 *k* um, for *k* = 0 to 36. The chip connects them from its M8 straps. The IR analysis feeds each net only where the chip's M8 straps cross its M7 pins, with the M8 straps running east to west at a pitch of 20 um and the first 10 um above the block's south edge. That gives 481 feed points on each net, at y = 10, 30, ... 250 um (``scripts/power_sources`` writes them into ``signoff/ldpc_slice.sources.toml``). If the chip's M8 straps lie elsewhere or further apart, the block's drop must be analysed again with the chip's points.
 
-The specification's limit is a static drop of 3% of the supply on each rail, counting 2.5 mW for each 256 x 256 SRAM and 0.8 mW for each 256 x 64 SRAM. Sign-off's ir check on run p8, the present grid, read 2.23% on ``VDD`` and 1.85% on ``VSS`` at those feed points (1.91% and 1.88% on run p5's earlier grid). It is an estimate because the SRAMs count only at the specification's figures. The drop of the chip's own grid adds to the block's, so the chip must budget its grid against what is left of its supply tolerance.
+The specification's limit is a static drop of 3% of the supply on each rail, counting 2.5 mW for each 256 x 256 SRAM and 0.8 mW for each 256 x 64 SRAM. Sign-off's ir check on run p15 read 1.81% (12.6 mV) on ``VDD`` and 1.68% (11.8 mV) on ``VSS`` at those feed points (run p8, the same grid: 2.23% and 1.85%; run p5's earlier grid: 1.91% and 1.88%). It is an estimate because the SRAMs count only at the specification's figures. The drop of the chip's own grid adds to the block's, so the chip must budget its grid against what is left of its supply tolerance.
 
 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The last sign-off power figure is 143.2 mW, from the second whole sign-off run on run p5's layout. Sign-off's power check simulated the bench's sustained run ``workload`` on run p5's final netlist at 888 ps. That run sends four codewords back to back at the throttle's rate of one every 6,000 cycles, with an estimator window at each. The simulation has no cell delays, so glitches are not counted, and the activity is taken over the whole run at the typical corner with extracted parasitics. The ten SRAMs count only at the specification's figures above (21.6 mW for the ten), so the figure is an estimate. The whole run includes reset, the loading of the first codeword and the drain after the last, so it may lie somewhat below the steady state. A window over the steady state alone has not been measured, and neither has the power of run p7.
+The last sign-off power figure is 141.6 mW at TT, from sign-off's power check on run p15 (``signoff run --only power``): internal 84.7 mW, switching 33.6 mW, leakage 1.6 mW, of which the clock takes 31.0 mW and the ten SRAMs 53.8 mW. It simulated the bench's sustained run ``workload`` on the final netlist at 888 ps (24.7 us). That run sends four codewords back to back at the throttle's rate of one every 6,000 cycles, with an estimator window at each. The simulation has no cell delays, so glitches are not counted, and the activity is taken over the whole run at the typical corner with extracted parasitics. The SRAMs count only at their Liberty figures and the specification's figures above, so the figure is an estimate. The whole run includes reset, the loading of the first codeword and the drain after the last, so it may lie somewhat below the steady state; a window over the steady state alone has not been measured. Run p5's second whole sign-off run read 143.2 mW in the same way.
 
 Clock and port budgets
 ----------------------

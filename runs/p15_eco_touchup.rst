@@ -102,3 +102,14 @@ Own checks on the touch-up stage's result:
 - ``scripts/report_clock_tree``: registers 469.5 to 544.5 ps at SS (skew 75.0 ps), 352.9 to 409.8 ps at TT (56.8), 284.0 to 335.0 ps at FF (51.1).
 - ``scripts/scan_shift_sim`` (``make check-scan``): 16 chains, 41,174 scan flops shifted intact.
 - ``make check-views``: ``scripts/check_pins`` passes; ``scripts/check_port_views`` fails on the same five ``tgt_mean`` output setup arcs as after the ECO stage (+5.2 to +6.8 ps against the 5 ps tolerance). This is a listed miss.
+
+Other sign-off classes on the touch-up stage's result
+-----------------------------------------------------
+
+Run with ``--only`` in two folders of their own, at ``-j 4`` each, after the checks above:
+
+- lock, design (14 of 14), size (204,230 of the 428,000 cells planned), structure (6 of 6) and grid (7 of 7) pass; antenna, rebuilt and frozen do not apply (the kit has no antenna rules, no rebuilt view is listed and nothing is frozen).
+- equiv (6 of 6, with ``scan_en`` at 0), gatesim (18 of 18) and lvs (7 of 7; the kit has no device deck, so the GDS's metal and vias were traced to the cells' pins) pass.
+- power passes: 141.6 mW at TT on the bench's run ``workload`` (24.7 us at 888 ps, 3,503.7 nJ), of which internal 84.7, switching 33.6, leakage 1.6, clock 31.0 and the SRAMs 53.8 mW.
+- ir passes: 1.81% (12.6 mV) on VDD and 1.68% (11.8 mV) on VSS.
+- faults does not apply (no fault is listed for this run).

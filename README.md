@@ -24,14 +24,16 @@ Run p15, finished after the touch-up stage: the posterior SRAMs in mirrored pair
 | Stage balance after routing | within 20% | passes on run p15 (the lanes of commit 1915937): nine mapper and lane stages between 732.8 ps (pass 1 s2) and 813.0 ps (pass 2 s2), within 177.6 ps. Missed on the RTL of 37f33b4: run p14 with pass 2 s3 at 866.0 ps and two stages below the floor | `scripts/check_stage_balance` with the final SPEF on run p15 after the touch-up stage and after the ECO stage, the same figures (`runs/p15_eco_touchup.rst`); runs p14 and p12 |
 | Fanout after placement | at most 24 loads | 41,174 registers within 24, 494 clones, each with its original, the original's loads before cloning, its own loads after and the placed slack that called for it | `scripts/check_fanout` on run p15's cloning database (`runs/p15_clones.txt`) |
 | SLVT share | at most 25% of cells | 0.28% of 233,279 cells on run p15 after the touch-up stage (0.28% of 233,197 after the ECO stage; run p14: 0.77% of 234,825) | `scripts/check_vt_mix` on run p15 and on run p14 |
-| Static IR drop | at most 3% per rail | run p8 (grid with M2 rails, M5 at 10.8 um): VDD 2.23%, VSS 1.85%, the ir check passes. Run p5 (old grid): VDD 1.91%, VSS 1.88%. Both fed at the 481 points where the chip's M8 straps cross the M7 pins, SRAMs at the specification's power, so an estimate | `signoff run --only ir` on run p8 as routed (`runs/p8_grid.rst`); sign-off ir check, run p5 |
+| Static IR drop | at most 3% per rail | run p15 (touch-up stage): VDD 1.81% (12.6 mV), VSS 1.68% (11.8 mV), the ir check passes. Run p8: VDD 2.23%, VSS 1.85%; run p5 (old grid): 1.91% and 1.88%. Fed at the 481 points where the chip's M8 straps cross the M7 pins, SRAMs at the specification's power, so an estimate | `signoff run --only ir` on run p15 (`runs/p15_eco_touchup.rst`) and on run p8 as routed (`runs/p8_grid.rst`); run p5 |
 | Floorplan | 3:2 at 50%, keep-out, pin sides, orientations, chains, layers | 396.90 x 264.60 um (fixed) at 49.9%, all met; 16 chains of 2,534 or 2,535 flops | `scripts/check_floorplan` on run p8 |
 | Routing (sign-off routing check) | no open, short or rule violation, nothing above M7 | run p5: 0 of 241,077 nets open, 0 shorts, 0 violations. The detailed routes of runs p10, p11 and p12 ended with no violation of their own; the check was not run on them | second whole sign-off run, run p5; the route stages of runs p10, p11 and p12 |
 | DRC (sign-off deck) | no marker in a judged rule | run p15 after the touch-up stage: passes (216 of 1,080 windows, 45 min at `-j 2`), as after the ECO stage. Run p13: passes; run p8 as routed: 17 markers at the pin edge of `u_p3`; run p5: 259 V1.S.3 markers | `signoff run --only drc` on run p15 and on run p13; run p8; run p5 |
 | Final netlist against the RTL (sign-off rtl check) | every register and macro input matches | run p15 after the ECO stage: 9,024 of 41,354 registers and 1,596 of 2,286 macro inputs do not (run p5: 8,837 of 40,797 and the same 1,596). On run p7 the check alone leaves 532 registers before cloning and 8,908 plus the 1,596 macro inputs after it; the part that cloning adds is a tool item (the check loses cloned registers' partners), with equiv on the final netlist and the rtl check on the placed database standing in; the 532 are the design's (write-buffer slots behind registers that synthesis re-encodes), and a `[[retimed]]` entry for those registers, tried on run p11's placed database, still left 528, so it is not kept | `signoff run --only rtl` on run p15 (22 min); both whole sign-off runs, run p5; `signoff run --only rtl` on run p7's stage databases (`runs/p7_rebuild.rst`) and on run p11's placed database |
-| Planned size (`cells` in the limits) | at most 428,000 cells in synthesis (twice the planned 214,000) | 204,357 counted by the check (215,690 synthesized cells with buffers) | `signoff run --only size` on the netlist of 37f33b4 (run p7's synthesis, 2026-12-21) |
+| Planned size (`cells` in the limits) | at most 428,000 cells in synthesis (twice the planned 214,000) | 204,230 counted by the check on the netlist of 1915937 (run p5's RTL of 37f33b4: 204,357) | `signoff run --only size` on run p15 |
 | Function checks of sign-off | lock, design, bench, coverage, mutants | all pass; mutants 29 of 30 and 18 of 20 in control logic (survivors in `runs/mutants_07f068c.rst`), coverage passes | whole sign-off run on commit 07f068c (run p5), and `signoff run --only bench,coverage,mutants` on the RTL of 37f33b4 and of 1915937 (the same three survivors) |
 | Reset, four-state | no control output unknown after reset | known from cycle 32 of reset on | `scripts/reset_xsim`, commit 07f068c |
+| Power on the bench's workload | no limit of its own | run p15 (touch-up stage): 141.6 mW at TT on the run `workload` at 888 ps (internal 84.7, switching 33.6, leakage 1.6; clock 31.0, SRAMs 53.8 at the specification's figures), without glitches, so an estimate. Run p5: 143.2 mW | `signoff run --only power` on run p15; second whole run, run p5 |
+| Gate-level checks of sign-off | equiv, gatesim, lvs pass | equiv (final netlist against synthesis, `scan_en` at 0) 6 of 6, gatesim 18 of 18, lvs 7 of 7 (metal and vias traced to the cells' pins; the kit has no device deck); the grid check 7 of 7, structure 6 of 6 | `signoff run --only equiv,gatesim,lvs,grid,structure` on run p15 after the touch-up stage |
 
 ## Outline and RTL freeze
 
