@@ -113,3 +113,4 @@ Run with ``--only`` in two folders of their own, at ``-j 4`` each, after the che
 - power passes: 141.6 mW at TT on the bench's run ``workload`` (24.7 us at 888 ps, 3,503.7 nJ), of which internal 84.7, switching 33.6, leakage 1.6, clock 31.0 and the SRAMs 53.8 mW.
 - ir passes: 1.81% (12.6 mV) on VDD and 1.68% (11.8 mV) on VSS.
 - faults does not apply (no fault is listed for this run).
+- parasitics (3 of 3), macros (11 of 11), corners (11 of 11) and crossings (2 of 2) pass.
