@@ -114,3 +114,6 @@ Run with ``--only`` in two folders of their own, at ``-j 4`` each, after the che
 - ir passes: 1.81% (12.6 mV) on VDD and 1.68% (11.8 mV) on VSS.
 - faults does not apply (no fault is listed for this run).
 - parasitics (3 of 3), macros (11 of 11), corners (11 of 11) and crossings (2 of 2) pass.
+- placement (4 of 4), sdc (20 of 20), constrained (19 of 19) and exceptions (3 of 3) pass; levels does not apply (no hardened block).
+- goals ended in an error on four of its five items, because the bench, whose figures those goals judge, was not in the same ``--only`` run; the fifth, the die area (105,020 um2), passes. The goals are judged in the whole run.
+- Not run on run p15: routing (4 h 21 min on run p5), bench, coverage and mutants (run on the RTL of 1915937, ``stage_rebalance_synthesis.rst``), and record.
