@@ -2,7 +2,7 @@
 
 `ldpc_slice` is one downstream LDPC decoder slice of a 50G-PON ONU receiver, implemented as a flat ASAP7 block at 1.125 GHz (888 ps) with ten SRAM macros. It maps FFE samples to 4-bit channel LLRs with a context-dependent quadratic, decodes each 17,280-bit codeword of the LDPC(17280, 14592) code with four iterations of layered offset min-sum on 64 check-node lanes, and sends the information bits out at a fixed latency. An estimator refits the mapper coefficients from the decoded traffic and sends level targets back to the FFE.
 
-The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The last whole sign-off run (run p5's layout, second run, `runs/p5_signoff.rst`) completed with SIGNOFF FAIL on three pending rows that had nothing left under them; with the list as it now stands its verdict is OPEN. The current layout is run p15 (`runs/p15_eco_touchup.rst`): the RTL of commit 1915937, whose lanes were rebalanced for stage balance, built with `make` through detailed routing, the ECO stage (commit 280d8ba) and the touch-up stage (commit cdfb466), and finished. On it sign-off's slack, electrical and clocks checks pass at every corner in both modes (setup +8.1 ps at SS, hold +4.7 ps at FF), drc passes, and so do the own checks of stage balance, Vt mix, fanout and scan shift. These figures are from `--only` checks, not from a whole sign-off run; the rtl check stays open as a tool item, and the port-view check misses on five output arcs. Run p15's stages up to detailed routing ran with the flow scripts of merge 6047164, which equal the main line's in every stage stamp up to detailed routing.
+The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The last whole sign-off run (run p5's layout, second run, `runs/p5_signoff.rst`) completed with SIGNOFF FAIL on three pending rows that had nothing left under them; with the list as it now stands its verdict is OPEN. The current layout is run p15 (`runs/p15_eco_touchup.rst`): the RTL of commit 1915937, whose lanes were rebalanced for stage balance, built with `make` through detailed routing, the ECO stage (commit 280d8ba) and the touch-up stage (commit cdfb466), and finished. On it sign-off's slack, electrical and clocks checks pass at every corner in both modes (setup +8.1 ps at SS, hold +4.7 ps at FF), drc passes, and so do the own checks of stage balance, Vt mix, fanout and scan shift. Every other sign-off class that was run on it with `--only` passes too (lock, design, size, structure, grid, equiv, gatesim, lvs, power, ir, parasitics, macros, corners, crossings, placement, sdc, constrained, exceptions); routing and the goals were not judged on it. These figures are from `--only` checks, not from a whole sign-off run, which is the next step; the rtl check stays open as a tool item, and the port-view check misses on five output arcs. Run p15's stages up to detailed routing ran with the flow scripts of merge 6047164, which equal the main line's in every stage stamp up to detailed routing.
 
 ![Layout of run p15, finished after the touch-up stage](runs/layout_p15_final.png)
 
