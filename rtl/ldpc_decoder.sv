@@ -10,7 +10,7 @@ module ldpc_decoder
   parameter int LANES = 128
 ) (
   input  logic          clk,
-  input  logic          reset,
+  input  logic [reset_branches(LANES)-1:0] reset,
   input  logic          scan_en,
 
   input  logic          load_valid,
@@ -32,7 +32,6 @@ module ldpc_decoder
 );
 
   localparam int H = Z / LANES;
-  localparam int GROUP_LANES = 8;
   localparam int GROUPS = LANES / GROUP_LANES;
   localparam int MUX_SPAN = copy_span(2);
   localparam int MUX_COPIES = copies_for(Z, 2);
@@ -40,26 +39,19 @@ module ldpc_decoder
   localparam int CHECK_COPIES = MUX_COPIES;
   localparam int SIGN_SPAN = copy_span(1);
   localparam int SIGN_COPIES = copies_for(Z, 1);
-  localparam int LEAVES_PER_BRANCH = 16;
-  localparam int FIRST_GROUP_LEAF = 24;
-  localparam int LEAVES_PER_GROUP = 4;
-  localparam int BRANCHES = (FIRST_GROUP_LEAF + LEAVES_PER_GROUP * GROUPS + LEAVES_PER_BRANCH - 1) / LEAVES_PER_BRANCH;
+  localparam int LEAVES_PER_BRANCH = RESET_LEAVES_PER_BRANCH;
+  localparam int FIRST_GROUP_LEAF = RESET_FIRST_GROUP_LEAF;
+  localparam int LEAVES_PER_GROUP = RESET_LEAVES_PER_GROUP;
+  localparam int BRANCHES = reset_branches(LANES);
 
-  // Reset tree: branches, then leaves
-  logic [BRANCHES-1:0] reset_branch;
+  // Reset leaves, one register below the branch's unit register in the reset tree
   logic [LEAVES_PER_BRANCH-1:0] reset_leaf [BRANCHES];
   logic [BRANCHES*LEAVES_PER_BRANCH-1:0] leaf;
-
-  ldpc_reset_buffer #(.LEAVES(BRANCHES)) u_reset_root (
-    .clk       (clk),
-    .reset_in  (reset),
-    .reset_out (reset_branch)
-  );
 
   for (genvar b = 0; b < BRANCHES; b++) begin : g_reset_branch
     ldpc_reset_buffer #(.LEAVES(LEAVES_PER_BRANCH)) u_reset_leaves (
       .clk       (clk),
-      .reset_in  (reset_branch[b]),
+      .reset_in  (reset[b]),
       .reset_out (reset_leaf[b])
     );
 

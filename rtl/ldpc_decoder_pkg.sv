@@ -21,6 +21,20 @@ package ldpc_decoder_pkg;
     return (items + copy_span(item_loads) - 1) / copy_span(item_loads);
   endfunction
 
+  // Reset leaves of the decoder: 24 for the controller, port, check-state path, extractor, lane
+  // cycles and rotators, then four for each group of eight lanes, sixteen to a branch. The reset
+  // tree gives each branch its own unit register, so that the leaves sit at the same depth as
+  // every other unit's.
+  localparam int RESET_LEAVES_PER_BRANCH = 16;
+  localparam int RESET_FIRST_GROUP_LEAF = 24;
+  localparam int RESET_LEAVES_PER_GROUP = 4;
+  localparam int GROUP_LANES = 8;
+
+  function automatic int reset_branches(int lanes);
+    return (RESET_FIRST_GROUP_LEAF + RESET_LEAVES_PER_GROUP * (lanes / GROUP_LANES)
+            + RESET_LEAVES_PER_BRANCH - 1) / RESET_LEAVES_PER_BRANCH;
+  endfunction
+
   // Posterior port phases
   localparam logic [1:0] PHASE_READ1 = 2'd0;
   localparam logic [1:0] PHASE_READ2 = 2'd1;

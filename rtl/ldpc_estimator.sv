@@ -178,12 +178,13 @@ module ldpc_estimator (
   end
 
   // The throttle keeps a codeword's bits away from the previous codeword's binning
+  // Each rule is masked by the leaves that reset the state that it reads.
   always_ff @(posedge clk) begin
-    assert (reset || !(codeword_end && slot_full[receive_slot]))
+    assert (reset_leaf[0] || reset_leaf[1] || !(codeword_end && slot_full[receive_slot]))
       else $error("ldpc_estimator: codeword end with both held-sample slots full");
-    assert (reset || !(held_valid && (codeword_binned || !slot_full[bin_slot])))
+    assert (reset_leaf[1] || !(held_valid && (codeword_binned || !slot_full[bin_slot])))
       else $error("ldpc_estimator: decoded bits with no codeword waiting for them");
-    assert (reset || !(held_valid && held_index == '0 && bits_count != '0))
+    assert (reset_leaf[1] || !(held_valid && held_index == '0 && bits_count != '0))
       else $error("ldpc_estimator: decoded bits of a codeword before the previous one is binned");
   end
 

@@ -91,9 +91,12 @@ module ldpc_input
   // Hold around the last beat and throttle after a good codeword. The registered smp_ready cannot
   // react to a last beat in time, so after beat 2,159 it is lowered for one edge and then offered
   // only on every second edge until the last beat comes. Each offer is followed by a low edge,
-  // which is the first throttle edge when the offer was taken.
-  assign ready_hold = beat_final | (beat_mapped & (beat_count == 12'(BEATS - 2)))
-                      | (count_final & ~discarding & ready) | (throttle_count != '0);
+  // which is the first throttle edge when the offer was taken. While the leaves are asserted the
+  // framing and throttle state is about to be cleared, so it holds nothing back: smp_ready, loaded
+  // on the leaves' last edge, then reads the state that the leaves leave behind.
+  assign ready_hold = ~leaf[0] & ~leaf[1]
+                      & (beat_final | (beat_mapped & (beat_count == 12'(BEATS - 2)))
+                         | (count_final & ~discarding & ready) | (throttle_count != '0));
 
   always_ff @(posedge clk) begin
     if (leaf[1])

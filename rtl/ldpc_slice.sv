@@ -37,10 +37,12 @@ module ldpc_slice #(
   localparam int UNIT_WRITE_BUFFER = 2;
   localparam int UNIT_CONFIG = 3;
   localparam int UNIT_OUTPUT = 4;
-  localparam int UNIT_DECODER = 5;
-  localparam int UNIT_ESTIMATOR = 6;
-  localparam int UNIT_PORTS = 7;
-  localparam int UNITS = 8;
+  localparam int UNIT_ESTIMATOR = 5;
+  localparam int UNIT_PORTS = 6;
+  // The decoder takes one unit register for each branch of its leaves
+  localparam int UNIT_DECODER = 7;
+  localparam int DECODER_BRANCHES = ldpc_decoder_pkg::reset_branches(LANES);
+  localparam int UNITS = UNIT_DECODER + DECODER_BRANCHES;
 
   // port capture registers
   logic        rst_n_q;
@@ -193,11 +195,16 @@ module ldpc_slice #(
   logic [15:0] monitor_worst;
   logic        monitor_pending;
 
-  always_ff @(posedge clk)
+  logic        monitor_reset;
+
+  // The queue is cleared on the edges on which the units' leaves clear the beats in flight
+  always_ff @(posedge clk) begin
     monitor_edge <= monitor_edge + 16'd1;
+    monitor_reset <= reset_unit[UNIT_INPUT];
+  end
 
   always_ff @(posedge clk) begin
-    if (reset_unit[UNIT_INPUT]) begin
+    if (monitor_reset) begin
       monitor_head <= '0;
       monitor_tail <= '0;
       monitor_worst <= '0;
@@ -218,9 +225,9 @@ module ldpc_slice #(
   assign monitor_latency = monitor_edge + 16'd1 - monitor_capture[monitor_head];
 
   always_ff @(posedge clk) begin
-    if (!reset_unit[UNIT_INPUT] && map_valid && monitor_pending)
+    if (!monitor_reset && map_valid && monitor_pending)
       assert (monitor_latency <= 16'(MAPPER_LATENCY_LIMIT)) else $error("beat reached the write buffer %0d edges after its capture", monitor_latency);
-    if (!reset_unit[UNIT_INPUT] && map_valid && monitor_pending && map_final)
+    if (!monitor_reset && map_valid && monitor_pending && map_final)
       assert (monitor_worst <= 16'(MAPPER_LATENCY_LIMIT)) $display("FIGURE mapper_latency_cycles %0d", monitor_latency > monitor_worst ? monitor_latency : monitor_worst); else $error("mapper latency over its limit");
   end
 
@@ -306,7 +313,7 @@ module ldpc_slice #(
   // Decoder
   ldpc_decoder #(.LANES(LANES)) u_decoder (
     .clk          (clk),
-    .reset        (reset_unit[UNIT_DECODER]),
+    .reset        (reset_unit[UNIT_DECODER +: DECODER_BRANCHES]),
     .scan_en      (scan_en),
     .load_valid   (load_valid),
     .load_bank    (load_bank),

@@ -17,7 +17,7 @@ module decoder_tb;
   localparam int LOAD_GAP = 31;
 
   logic          clk = 1'b0;
-  logic          reset = 1'b1;
+  logic [ldpc_decoder_pkg::reset_branches(LANES)-1:0] reset = '1;
   logic          scan_en = 1'b0;
   logic          load_valid = 1'b0;
   logic          load_bank = 1'b0;
@@ -218,7 +218,7 @@ module decoder_tb;
 
   initial begin
     repeat (8) @(posedge clk);
-    reset <= 1'b0;
+    reset <= '0;
     repeat (8) @(posedge clk);
 
     load_word(0, 1'b0);

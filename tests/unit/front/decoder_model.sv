@@ -5,7 +5,7 @@ module ldpc_decoder
   parameter int LANES = 128
 ) (
   input  logic          clk,
-  input  logic          reset,
+  input  logic [ldpc_decoder_pkg::reset_branches(LANES)-1:0] reset,
   input  logic          scan_en,
   input  logic          load_valid,
   input  logic          load_bank,
@@ -21,6 +21,12 @@ module ldpc_decoder
   output logic [7:0]    held_index,
   output logic [2:0]    held_bits
 );
+
+  // Reset leaf, one register below the unit registers, as in the decoder
+  logic leaf;
+
+  always_ff @(posedge clk)
+    leaf <= reset[0];
 
   localparam int COLUMNS = 69;
   localparam int SLOT_SPACING = 31;
@@ -63,7 +69,7 @@ module ldpc_decoder
     offered <= load_valid & ~load_accept;
     offered_llr <= load_llr;
 
-    if (reset) begin
+    if (leaf) begin
       loaded[0] <= '0;
       loaded[1] <= '0;
       busy_until <= -1;
@@ -114,7 +120,7 @@ module ldpc_decoder
         end
       end
     end
-    if (reset) begin
+    if (leaf) begin
       start_edge.delete();
       start_number.delete();
     end

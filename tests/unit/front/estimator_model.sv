@@ -23,6 +23,7 @@ module ldpc_estimator (
 );
 
   logic [15:0] sets [64 * 12];
+  logic        leaf;
   int codewords = 0;
   int windows = 0;
   longint cycle = 0;
@@ -50,12 +51,16 @@ module ldpc_estimator (
     assign level_variance[e] = 16'(16'h2000 + e);
   end
 
+  // Reset leaf, one register below the unit register, as in the estimator
+  always @(posedge clk)
+    leaf <= reset;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     set_valid <= 1'b0;
     target_valid <= 1'b0;
 
-    if (reset) begin
+    if (leaf) begin
       codewords <= 0;
       windows <= 0;
       set_due.delete();

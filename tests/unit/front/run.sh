@@ -17,7 +17,7 @@ for package in ldpc_code_pkg.sv ldpc_schedule_pkg.sv; do
   fi
 done
 
-front="$rtl/ldpc_clock_gate.sv $rtl/ldpc_reset_buffer.sv $rtl/ldpc_reset_tree.sv $rtl/ldpc_sram_256x256.sv
+front="$rtl/ldpc_decoder_pkg.sv $rtl/ldpc_clock_gate.sv $rtl/ldpc_reset_buffer.sv $rtl/ldpc_reset_tree.sv $rtl/ldpc_sram_256x256.sv
   $rtl/ldpc_sram_256x64.sv $rtl/ldpc_input.sv $rtl/ldpc_carry_save.sv $rtl/ldpc_mapper_lane.sv $rtl/ldpc_mapper.sv
   $rtl/ldpc_write_buffer.sv $rtl/ldpc_config.sv $rtl/ldpc_output.sv $rtl/ldpc_slice.sv
   $rtl/sim/fakeram7_256x256.sv $rtl/sim/fakeram_256x64.sv"
