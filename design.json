@@ -63,6 +63,7 @@
       "+test=workload",
       "+test=status",
       "+test=reset",
+      "+test=short_reset",
       "+test=gaps",
       "+test=framing",
       "+test=extremes",
