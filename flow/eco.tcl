@@ -9,12 +9,9 @@
 set ::env(CORNERS) {slow typical fast}
 source flow/common.tcl
 source flow/steps.tcl
+source flow/eco_steps.tcl
 
 # Extracted parasitics, then the constraints
-# The SPEF comes from a session of its own (flow/extract.tcl), since
-# extraction rewrites the routed wires. The kit has one set of extraction
-# rules, so one SPEF serves every corner. It is read once for each corner,
-# since OpenSTA keeps parasitics by corner.
 # The SDC is read after the SPEF, so that the port budgets count from the
 # register nearest the mean clock arrival on the extracted layout, as in
 # sign-off. On run p12 the routed layout's SDC still named the reference
@@ -27,27 +24,16 @@ source flow/steps.tcl
 # and the routed result read -757.1 ps on a net of 105.7 fF to a new buffer.
 # Estimates from the global routes stop repair_design here (RSZ-0074), since
 # the guides read back from the database miss some pins.
-read_db $build/route.odb
-set_dont_use $dont_use
-apply_parasitic_settings
-route_global_incremental start
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $build/route.spef
-}
-set ::clock_tree_built 1
-read_sdc $sdc_file
+load_routed route $build/route.spef
 
 # Port budgets as sign-off reads them at each corner
 # With three corners loaded, the SDC's reference register is the one whose
 # arrival lies nearest the mean at all of them together, while sign-off,
-# with one corner loaded, takes the register nearest that corner's mean. On
-# run p14 the stage's reference (a pass-2 lane register) left scan_in[13]
-# with at least 5 ps of hold at FF, and sign-off's (an output-queue register
-# at 306.0 ps) read -5.5 ps. Here each corner's own reference is found as
-# sign-off finds it, and the SDC's port delays of this session are moved by
-# the worst difference over the corners in the direction that makes each
-# check at least as strict as sign-off's: input hold and output setup by a
+# with one corner loaded, takes the register nearest that corner's mean, so
+# the two can differ. Here each corner's own reference is found as sign-off
+# finds it, and the SDC's port delays of this session are moved by the
+# worst difference over the corners in the direction that makes each check
+# at least as strict as sign-off's: input hold and output setup by a
 # reference that arrives later than sign-off's, input setup and output hold
 # by one that arrives earlier. The numbers are the SDC's own, read from its
 # lines with the reference words.
@@ -101,29 +87,7 @@ align_port_budgets clk
 report_stage eco_before
 
 set block [ord::get_db_block]
-
-# Cells and nets as routed: master and location of each cell, and the
-# pins of each signal net
-set routed [dict create]
-foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-proc changed {inst} {
-  global routed
-  set name [$inst getName]
-  expr {![dict exists $routed $name] ||
-        [dict get $routed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]}
-}
-proc net_pins {net} {
-  set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
-  lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
-  return [lsort $pins]
-}
-set connections [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set connections [$net getName] [net_pins $net]
-}
+snapshot_routed
 
 # Slew and capacitance first. On run p5's global-route database four
 # posterior registers of pass 2 saw 647 to 882 ps of slew at their data
@@ -186,58 +150,16 @@ repair_setup_functional -skip_buffer_removal -setup_margin 10
 repair_hold_by_patch eco_hold 4
 report_stage eco_repaired
 
-# Only new and resized cells are legalized; every other placed cell is
+# Only new and resized cells are legalized, and every other placed cell is
 # locked in place meanwhile. They keep a site free on each side, so that no
 # routed cell gets a new neighbour beside its pins, which can take their
 # access points: on run p5 the router stopped on a register's scan-enable
-# pin that had none left (DRT-1231).
-set locked {}
-set moving {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[changed $inst]} {
-    lappend moving $inst
-  } else {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set moving_cells [lmap inst $moving { get_cells [string map {/ \\/} [$inst getName]] }]
-set_placement_padding -instances $moving_cells -left 1 -right 1
-legalize
-set_placement_padding -instances $moving_cells -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets whose pins changed, and the nets on the pins of each new, resized
-# or moved cell, lose their wires and get new guides.
-set cells 0
-set nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
-    dict set nets $name $net
-  }
-}
-foreach inst [$block getInsts] {
-  if {![changed $inst]} continue
-  incr cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set nets [$net getName] $net
-  }
-}
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts [format "ECO: %d cells new, resized or moved; %d nets to route again" $cells [dict size $nets]]
+# pin that had none left (DRT-1231). The nets whose pins changed, and the
+# nets on the pins of each new, resized or moved cell, lose their wires and
+# get new guides.
+set cells [legalize_changed]
+set nets [unroute_changed]
+puts [format "ECO: %d cells new, resized or moved; %d nets to route again" $cells [llength $nets]]
 # Only the nets that lost their wires are routed again globally, and
 # resistance-aware as in the global-route stage, so that a long critical net
 # keeps the upper layers that its first route gave it. On run p13 the plain
@@ -246,7 +168,7 @@ puts [format "ECO: %d cells new, resized or moved; %d nets to route again" $cell
 # flow/steps.tcl's resistance-aware route, ending the incremental one.
 route_global -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt -verbose
 set layers [dict create]
-foreach net [dict values $nets] {
+foreach net $nets {
   foreach guide [$net getGuides] { dict incr layers [[$guide getLayer] getName] }
 }
 puts "ECO: guides of the nets routed again, by layer: [lsort -stride 2 $layers]"
@@ -278,32 +200,7 @@ puts "ECO: the wires of $destroyed signal nets are taken off; detailed routing s
 # the second attempt of this stage named two pins and the restart took only
 # the first, so the third stopped on the other.
 set_thread_count 8
-proc route_eco {} {
-  global build
-  route_detailed $build/reports/eco_drc.rpt
-}
-for {set attempt 1} {1} {incr attempt} {
-  set route_log ""
-  if {![catch {tee -variable route_log route_eco} message]} break
-  set pins [lsort -unique [regexp -all -inline -- {DRT-1231\] Pin \S+ does not have access point} $route_log]]
-  if {$attempt > 5 || [llength $pins] == 0} {
-    error $message
-  }
-  set destroyed 0
-  foreach line $pins {
-    regexp {Pin (\S+) does not} $line -> pin
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ ""} $pin]] }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
-    # A net that was already to be routed again gains nothing from a restart
-    set wire [[$iterm getNet] getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWire_destroy $wire
-    incr destroyed
-    puts "ECO: the router found no access to $pin; its net is routed again (attempt [expr {$attempt + 1}])"
-  }
-  if {$destroyed == 0} { error $message }
-}
+route_detailed_restarting $build/reports/eco_drc.rpt
 check_antennas -report_file $build/reports/eco_antennas.rpt
 
 save_stage eco

@@ -1,10 +1,5 @@
-# Steps of a timing ECO on a routed database
-#
-# Sourced after flow/common.tcl and flow/steps.tcl by flow/touchup.tcl, and
-# named in its stamp in the Makefile. flow/eco.tcl still holds its own
-# copies of these steps, written before this file: moving them here would
-# change its stamp and run the ECO stage again, so that waits until the ECO
-# stage next changes anyway.
+# Steps of a timing ECO on a routed database, shared by flow/eco.tcl and
+# flow/touchup.tcl and sourced after flow/common.tcl and flow/steps.tcl
 
 # The routed database and its extracted parasitics, then the constraints
 # Every corner of sign-off is loaded (flow/eco.tcl says why). Every net
