@@ -87,13 +87,13 @@ $(FLOW)/route.sha: $(FLOW)/groute.odb FORCE
 # The ECO stage reads the routed database's SPEF, extracted in a session of
 # its own, since extraction rewrites the wires.
 $(FLOW)/extract.sha: $(FLOW)/route.odb FORCE
-	$(call stamp,$(STAGE_INPUTS) flow/extract.tcl $(FLOW)/route.sha)
+	$(call stamp,$(STAGE_INPUTS) flow/extract_stage.tcl $(FLOW)/route.sha)
 
 $(FLOW)/route.spef: $(FLOW)/extract.sha
-	$(call openroad,flow/extract.tcl,,extract)
+	$(call openroad,flow/extract_stage.tcl,EXTRACT_STAGE=route,extract)
 
 $(FLOW)/eco.sha: $(FLOW)/route.odb $(FLOW)/route.spef FORCE
-	$(call stamp,$(STAGE_INPUTS) flow/steps.tcl flow/eco.tcl $(FLOW)/extract.sha)
+	$(call stamp,$(STAGE_INPUTS) flow/steps.tcl flow/eco_steps.tcl flow/eco.tcl $(FLOW)/extract.sha)
 # The touch-up stage mends what the ECO stage leaves, on its database and
 # the SPEF extracted from it in a session of its own, and routes only the
 # nets that it changes.
@@ -172,11 +172,15 @@ picture:
 	$(OPENROAD) $(FLOW)/picture.tcl > /dev/null
 	$(KLAYOUT) -rd def_file=$(FLOW)/$(STAGE).def -rd png=$(FLOW)/$(STAGE).png -r flow/picture.py
 
-# Sign-off
+# Sign-off: the command, then the project's own checks
+# Both run whatever the first gives, and either failing fails the target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 signoff: finish $(SYNTH_NETLIST)
-	signoff run signoff/ldpc_slice.toml --out build/signoff/ldpc_slice $(SIGNOFF_ARGS)
+	@status=0; \
+	signoff run signoff/ldpc_slice.toml --out build/signoff/ldpc_slice $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 # CI: the flow through global placement and its checks
 ci-place: $(FLOW)/scan.odb
