@@ -24,7 +24,7 @@ DR-5  The codeword that first uses a new coefficient set         A set from the 
 DR-6  Held samples in the parity part have no decoded bit.       The extractor reads every transmitted column and hands the   Bench runs with a window end compare targets, means and
                                                                  estimator each held sample's bits.                           coefficients with the model.
 DR-7  ``smp_ready`` accepts a beat while the input interface is  ``smp_ready`` falls the cycle after ``rst_n`` is sampled low ``reset`` (beats offered in every cycle, access in the
-      being reset.                                               and rises only after the last leaf releases.                 first cycle after reset).
+      being reset.                                               and rises on the edge on which the last leaf releases.       first cycle after reset).
 DR-8  The first area estimate and lane band left out the lane    Area derived from a register count; die and band heights     First synthesis and placement records in ``runs/``.
       state registers.                                           sized from it.
 DR-9  Mapper latency was counted from the wrong beat.            The throttle holds the first beat of a codeword; sample 7 is Latency monitor in the top (every sample, every
@@ -62,7 +62,7 @@ Second review
 ===== ============================================================ ============================================================ =====================================
 Case  Failing case                                                 Fix                                                          Covered by
 ===== ============================================================ ============================================================ =====================================
-R-1   A weight-12 column is read by pass 1 of layer 1 before the   A column is marked at its layer's pass-1 read and cleared at  Controller assertion; generator check
+R-1   A weight-12 column is read by pass 1 of layer 1 before the   A column is marked at its layer's pass-1 read and cleared at Controller assertion; generator check
       pass-2 write of layer 0, because the mark covered only the   that layer's pass-2 write. Stalls are recounted with this    that every read sees its previous
       pass-2 read to write span.                                   rule.                                                        writer; bit-exact decode.
 R-2   A full reply queue lowered ``smp_ready`` for about 1,720     The queue never lowers ``smp_ready``. It holds 16 replies,   ``status``.

@@ -118,7 +118,7 @@ The sample stream is valid/ready. ``smp_ready`` is registered, so the distributo
 
 The slice throttles the stream. When the last beat of a decoded codeword is captured at edge *T*, ``smp_ready`` is 0 from *T* + 1 to *T* + 3,840, so the next codeword's first beat is captured at *T* + 3,841 or later and last beats are at least 6,000 edges apart. The distributor must be able to hold a beat, control packets included, for that long. A distributor that leaves a gap before a codeword's last beat may also see that beat held for one cycle.
 
-The distributor may send at most 8 status reads between two consecutive ``smp_last`` beats. Each read is answered by a five-byte reply on ``dec_*`` with ``dec_kind`` = 1, sent only in a gap of the decoded stream. A read that finds the 16-entry reply queue full is dropped and counted in ``REPLY_LOST``, and the queue never lowers ``smp_ready``.
+The distributor may send at most 8 status reads between the last beats of two consecutive decoded codewords, and 8 after reset before the first (a dropped codeword's ``smp_last`` does not count). Each read is answered by a five-byte reply on ``dec_*`` with ``dec_kind`` = 1, sent only in a gap of the decoded stream. A read that finds the 16-entry reply queue full is dropped and counted in ``REPLY_LOST``, and the queue never lowers ``smp_ready``.
 
 The decoded stream has no ready, and the framer must accept a byte in every cycle that ``dec_valid`` is 1. A codeword leaves as 1,824 consecutive bytes with ``dec_last`` on the last. Its first byte follows its last input beat after the fixed ``LATENCY`` of the plan ("Fixed latency"), 5,610 cycles at the delivered 64 lanes, the same for every codeword. The level targets have no ready either. At the end of each estimator window the FFE receives eight single-cycle pulses of ``tgt_valid`` on consecutive edges.
 
@@ -133,7 +133,7 @@ Edge                             At the ports
 *R* + 1                          ``smp_ready`` goes to 0. A beat captured at this edge is discarded.
 *R* + 4                          Every register with a reset is in its reset state, and ``dec_valid`` and
                                  ``tgt_valid`` are 0 until new output is due.
-*E* + 4                          ``smp_ready`` goes to 1, and the first beat can be captured.
+*E* + 3                          ``smp_ready`` goes to 1, so the first beat can be captured at *E* + 4.
 ================================ =========================================================================
 
 A reset discards the codeword being received, the decode, the output in progress and the queued replies. A codeword or reply on ``dec_*`` is cut off without ``dec_last``, so the framer must drop a codeword that ends that way.

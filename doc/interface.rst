@@ -52,7 +52,7 @@ Throttle
 
 Let the last beat of a decoded codeword be captured at edge *T*. ``smp_ready`` is then 0 for every edge from *T* + 1 to *T* + 3,840, so the first beat of the next codeword is captured at edge *T* + 3,841 or later, and exactly then when the distributor offers it. Last beats of decoded codewords are therefore at least 6,000 edges apart.
 
-Because ``smp_ready`` is registered, the slice cannot see the last beat in the cycle that it arrives. When beat 2,159 is captured at edge *a*, ``smp_ready`` is 0 for edge *a* + 2, so that nothing can follow a last beat captured at *a* + 1. If beat 2,160 was not captured at *a* + 1, ``smp_ready`` is 1 for every second edge after that until beat 2,160 is captured. A distributor that sends the codeword without a gap before its last beat is therefore never held inside a codeword, and one that leaves a gap there may see the last beat held for one cycle. Control packets wait during the hold too, because ``smp_ready`` cannot see the kind of the waiting beat.
+Because ``smp_ready`` is registered, the slice cannot see the last beat in the cycle that it arrives. When beat 2,159 is captured at edge *a*, ``smp_ready`` is 0 for edge *a* + 2, so that nothing can follow a last beat captured at *a* + 1. If beat 2,160 was not captured at *a* + 1, ``smp_ready`` is 1 for every second edge after that until beat 2,160 is captured. ``smp_ready`` is also 0 for edge *a* + 2 when beat 2,159 ends a short codeword, and no hold follows it. A distributor that sends the codeword without a gap before its last beat is therefore never held inside a codeword, and one that leaves a gap there may see the last beat held for one cycle. Control packets wait during the hold too, because ``smp_ready`` cannot see the kind of the waiting beat. Apart from reset, the throttle and the hold, ``smp_ready`` is 1, also while the beats after a long codeword are discarded.
 
 Control packets
 ---------------
@@ -73,9 +73,9 @@ A write takes effect at the edge after the packet is captured, except for the co
 Status replies
 ~~~~~~~~~~~~~~
 
-Each read produces a reply of five bytes on ``dec_*`` with ``dec_kind`` = 1: the register address, then the 32-bit value least significant byte first, with ``dec_last`` on the fifth byte. Replies leave in the order of their reads.
+Each read produces a reply of five bytes on ``dec_*`` with ``dec_kind`` = 1: the register address, then the 32-bit value least significant byte first, with ``dec_last`` on the fifth byte. Its five bytes leave on consecutive edges. Replies leave in the order of their reads.
 
-Replies wait in a queue of 16 entries. A reply starts only when the output port is idle and all five bytes end before the first byte of the next scheduled codeword. The queue never lowers ``smp_ready``, so status traffic never delays samples. The distributor may send at most 8 reads between two consecutive ``smp_last`` beats. Under that rule the queue cannot overflow, because a codeword occupies the output for 1,824 cycles out of every 6,000 or more and the queue drains five cycles a reply otherwise. A read that finds the queue full is dropped and counted in ``REPLY_LOST``.
+Replies wait in a queue that holds 16 replies besides the one on the port. A waiting reply is taken in the first cycle in which the output port is idle and all five bytes end before the first byte of the next scheduled codeword, and its first byte follows in the next cycle. With the port idle and no reply waiting, the first byte leaves 5 edges after the read is captured. The queue never lowers ``smp_ready``, so status traffic never delays samples. The distributor may send at most 8 reads between the last beats of two consecutive decoded codewords, and 8 after reset before the first (a dropped codeword's ``smp_last`` does not count). Under that rule the queue cannot overflow, because a codeword occupies the output for 1,824 cycles out of every 6,000 or more and the queue drains six cycles a reply otherwise (five bytes and one idle cycle). A read that finds 16 replies waiting is dropped and counted in ``REPLY_LOST``.
 
 Decoded stream
 --------------
@@ -109,14 +109,14 @@ Address  Name          Access Contents
 0x28+e   VARIANCE[e]   R      [15:0] the last level variance of context *e*, unsigned, 4 fraction bits (sample units squared) (reset 0x0800)
 ======== ============= ====== ==========================================================
 
-Mapper context *c* is 2 *l* + *r*, the hard decisions of the samples before and after. Reading a coefficient returns the value that the mapper uses now, not a staged write.
+Mapper context *c* is 2 *l* + *r*, the hard decisions of the samples before and after. A coefficient read returns the set of the codeword whose first beat was captured last before the read, not a staged write.
 
 Counters and levels
 ~~~~~~~~~~~~~~~~~~~
 
 STATUS[15:0] counts the codewords that were not dropped, and it moves at the capture of their last beat. ``DROPPED`` moves at the beat that decides the drop, which is the ``smp_last`` beat of a short codeword or beat 2,160 of a long one. WINDOWS moves at the capture of the last beat of each window.
 
-MEAN and VARIANCE take a window's values when its sweep ends. That is 7,129 cycles after the window's last beat at 64 lanes, and 121 cycles earlier when context 7 received no held sample, because its level is then not derived. It is never more than 9,000. A read captured before the window's last beat returns the previous values. A read captured after the last beat of the next decoded codeword returns the new values, because the throttle puts that read at least 9,841 cycles after the window's last beat. A read in between may return either. A context that received no held sample in the window keeps its previous mean and variance.
+Each context's MEAN and VARIANCE take the window's values when the sweep derives its level, in context order, and all eight hold them when the sweep ends. The sweep ends 7,129 cycles after the window's last beat at 64 lanes and 6,053 at 128 lanes, 121 cycles earlier when context 7 received no held sample, because its level is then not derived. It is never more than 9,000. A read captured before the window's last beat returns the previous values. A read captured after the last beat of the next decoded codeword returns the new values, because the throttle puts that read at least 9,841 cycles after the window's last beat. A read in between may return either, and two reads in between may return different windows. A context that received no held sample in the window keeps its previous mean and variance.
 
 After reset every level has the mean -32.0 (context with *b* = 0) or 32.0 (*b* = 1) and the variance 128.0. From these the derivation gives exactly the reset coefficients, so the first sets stay sensible when a context is still empty.
 
@@ -137,11 +137,11 @@ Reset
 * ``smp_ready`` changes to 0 at edge *R* + 1, so no beat is captured from edge *R* + 2 on. A beat captured at edge *R* + 1, offered while ``smp_ready`` was still 1, is discarded with the codeword in progress.
 * The reset leaves assert at edge *R* + ``RESET_DEPTH``; every register with a reset is in its reset state one edge later.
 * The codeword in progress, the decode, the output in progress, the reply queue, the held samples and any pending or staged coefficient set are discarded. Registers return to their reset values, and the mapper coefficients to their reset values (below).
-* Once ``rst_n`` is captured 1 at edge *E*, the leaves release at *E* + ``RESET_DEPTH``, and ``smp_ready`` is 1 from edge *E* + ``RESET_DEPTH`` + 1. The first beat can be captured at that edge.
-* ``dec_valid`` and ``tgt_valid`` are 0 from edge *R* + ``RESET_DEPTH`` + 1 until new output is due.
+* Once ``rst_n`` is captured 1 at edge *E*, the leaves release at *E* + ``RESET_DEPTH``, and ``smp_ready`` changes to 1 at that edge. The first beat can be captured at edge *E* + ``RESET_DEPTH`` + 1.
+* Up to edge *R* + ``RESET_DEPTH`` the outputs other than ``smp_ready`` go on as without the reset. ``dec_valid`` and ``tgt_valid`` are 0 from edge *R* + ``RESET_DEPTH`` + 1 until new output is due.
 * After reset the estimator clears all 256 rows of the histogram memory before it bins anything. Clearing takes 256 cycles and ends long before the first held sample can arrive.
 
-``RESET_DEPTH`` is 3: after the ``rst_n`` port register the reset passes the root of the reset tree, one register per unit and the unit's leaves. With a reset captured at *R* and released at *E*, ``smp_ready`` is 0 for edges *R* + 2 to *E* + 3 and 1 for edge *E* + 4.
+``RESET_DEPTH`` is 3 in every unit: after the ``rst_n`` port register the reset passes the root of the reset tree, a unit register and the unit's leaves. With a reset captured at *R* and released at *E*, however short, ``smp_ready`` is 0 for edges *R* + 2 to *E* + 3 and 1 for edge *E* + 4.
 
 Reset values of the mapper coefficients give LLR = -y/8, rounded and saturated, in every context: A = 0, B = -512, C = 0.
 

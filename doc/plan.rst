@@ -177,7 +177,7 @@ Clocking, reset and test
 
 There is one clock, ``clk``, rising edge only, at 888 ps. The setup margin is taken at SS (0.63 V, 100 C) with 5% OCV on cells and nets, 10% on the SRAMs' typical-only views and 27 ps of setup uncertainty. Hold is met at FF with 10 ps of uncertainty. The SRAMs give read data about 240 ps after the clock at SS with the derate, so every read is registered in the SRAM wrapper before any logic uses it.
 
-The reset is synchronous. ``rst_n`` goes through its port register, a root register and one register per unit, and each unit spreads it over its own leaves of at most 24 loads. All of them carry a keep attribute, so synthesis does not merge them. Registers that only carry qualified data have no reset.
+The reset is synchronous. ``rst_n`` goes through its port register, a root register and a unit register, and each unit spreads it over its own leaves of at most 24 loads. The decoder has one unit register for each branch of 16 leaves (four at 64 lanes, six at 128), so its leaves are as deep as every other unit's. All of them carry a keep attribute, so synthesis does not merge them. Registers that only carry qualified data have no reset.
 
 Clock gates are ASAP7 ICG cells behind ``ldpc_clock_gate``. Their test enable is ``scan_en``, and each gate's enable is forced on while its unit is in reset, so that no stale valid stage survives a reset. Port registers are on the ungated clock.
 
@@ -190,7 +190,7 @@ The ``scan_en`` tree is built in the tree stage, after the clock gates have been
 Area
 ----
 
-The area follows from the registers. The lane groups hold the compressed state of all 256 checks for the two layers in flight, old and new, which is 4 x 256 x 14 = 14,336 flops whatever the lane count. The rotators add 12 planes of two registered stages, the read and write rows of the SRAM wrappers and the write buffer about 6,000 more, and the estimator about 3,500. Synthesis at 64 lanes gives 40,108 flops in 224,864 cells and 27,975 um2 of cell area, with 23,748 um2 of SRAMs (commit 07f068c, run p2 in ``runs/``). The register copies that keep every control fanout within 24 loads account for 5,099 of the flops. At 50% starting utilization the core is then about 103,500 um2 and the die 399.33 x 266.22 um. This is more than twice the first estimate, which counted about 19,000 flops, and the planned size of 104,000 cells is exceeded (see ``signoff/pending``).
+The area follows from the registers. The lane groups hold the compressed state of all 256 checks for the two layers in flight, old and new, which is 4 x 256 x 14 = 14,336 flops whatever the lane count. The rotators add 12 planes of two registered stages, the read and write rows of the SRAM wrappers and the write buffer about 6,000 more, and the estimator about 3,500. Synthesis at 64 lanes gives 40,108 flops in 224,864 cells and 27,975 um2 of cell area, with 23,748 um2 of SRAMs (commit 07f068c, run p2 in ``runs/``). The register copies that keep every control fanout within 24 loads account for 5,099 of the flops. At 50% starting utilization the core is then about 103,500 um2 and the die 399.33 x 266.22 um. This is more than twice the first estimate, which counted about 19,000 flops. The specification's planned size is 428,000 cells, and sign-off's size check counted 204,230 on the synthesized netlist of commit 1915937.
 
 Floorplan
 ---------
