@@ -13,6 +13,7 @@ module ldpc_slice_tb;
   localparam int OP_WAIT_AFTER_LAST = 6;
   localparam int OP_WAIT_DUE = 7;
   localparam int OP_LIMIT = 8;
+  localparam int OP_WAIT_HANDOVER = 9;
   localparam int OP_END = 15;
 
   // Beat flags
@@ -23,12 +24,12 @@ module ldpc_slice_tb;
   localparam int FLAG_LONG_LIMIT = 4;
   localparam int FLAG_READ = 5;
 
-  localparam int PROGRAM_WORDS = 32768;
-  localparam int BYTE_WORDS = 16384;
+  localparam int PROGRAM_WORDS = 65536;
+  localparam int BYTE_WORDS = 32768;
   localparam int REPLY_WORDS = 256;
   localparam int TARGET_WORDS = 1024;
   localparam int CODEWORDS = 64;
-  localparam int SEGMENTS = 8;
+  localparam int SEGMENTS = 16;
 
   localparam int CODEWORD_BYTES = 1824;
   localparam int REPLY_BYTES = 5;
@@ -40,6 +41,9 @@ module ldpc_slice_tb;
   localparam int RELEASE_LIMIT = 64;
   localparam int STALL_LIMIT = 25000;
   localparam int QUIET_TAIL = 256;
+  localparam int RESET_DEPTH = 3;
+  localparam logic [7:0] ID_ADDRESS = 8'h00;
+  localparam logic [31:0] ID_BASE = 32'h4C44_0000;
   localparam int PRINTED_ERRORS = 20;
   localparam int ERROR_LIMIT = 200;
 
@@ -121,6 +125,9 @@ module ldpc_slice_tb;
   int reset_depth;
   int reset_count;
   int last_output_in_reset;
+  int planned_reset_edge;
+  int first_beat_edge;
+  bit first_beat_offered;
 
   // Input observation
   bit          transferred;
@@ -154,6 +161,8 @@ module ldpc_slice_tb;
   int codewords_checked;
   int late_codeword;
   int replies_checked;
+  logic [31:0] reply_value;
+  int lanes_seen;
 
   // Target observation
   bit tgt_busy;
@@ -230,6 +239,8 @@ module ldpc_slice_tb;
     int codeword_total;
     int reply_total;
     int window_total;
+    bit program_ends;
+    bit segments_over;
 
     running = 1'b0;
     errors = 0;
@@ -271,8 +282,12 @@ module ldpc_slice_tb;
     codeword_total = 0;
     reply_total = 0;
     window_total = 0;
+    program_ends = 1'b0;
+    segments_over = 1'b0;
     for (int i = 0; i < PROGRAM_WORDS; i++) begin
       word = program_words[i];
+      if (op_of(word) == OP_SEGMENT && segment_count == SEGMENTS)
+        segments_over = 1'b1;
       if (op_of(word) == OP_SEGMENT && segment_count < SEGMENTS) begin
         segment_codeword_base[segment_count] = codeword_total;
         segment_reply_base[segment_count] = reply_total;
@@ -285,12 +300,15 @@ module ldpc_slice_tb;
         window_total += segment_windows[segment_count];
         segment_count++;
       end
-      if (op_of(word) == OP_END)
+      if (op_of(word) == OP_END) begin
+        program_ends = 1'b1;
         break;
+      end
     end
     if (segment_count == 0)
       report_error("the program has no segment");
-    if (codeword_total > CODEWORDS || codeword_total * CODEWORD_BYTES > BYTE_WORDS
+    if (!program_ends || segments_over
+        || codeword_total > CODEWORDS || codeword_total * CODEWORD_BYTES > BYTE_WORDS
         || reply_total > REPLY_WORDS || window_total * LEVELS > TARGET_WORDS)
       report_error("the vectors exceed the bench's arrays");
 
@@ -301,6 +319,10 @@ module ldpc_slice_tb;
     reset_depth = -1;
     reset_count = 0;
     last_output_in_reset = -1;
+    planned_reset_edge = -1;
+    first_beat_edge = -1;
+    first_beat_offered = 1'b0;
+    lanes_seen = 0;
     transferred = 1'b0;
     bus_flags = '0;
     bus_filler = 1'b0;
@@ -360,10 +382,25 @@ module ldpc_slice_tb;
         reset_edge = cycle;
         last_output_in_reset = -1;
         reset_count++;
+        if (planned_reset_edge >= 0 && cycle != planned_reset_edge)
+          report_error($sformatf("rst_n was captured 0 at edge %0d, not at the planned edge %0d", cycle, planned_reset_edge));
+        planned_reset_edge = -1;
       end
       reset_high_edge = -1;
+      first_beat_edge = -1;
     end else if (in_reset && reset_high_edge < 0) begin
       reset_high_edge = cycle;
+      first_beat_edge = cycle + RESET_DEPTH + 1;
+    end
+
+    // First beat after a reset, offered from the edge after rst_n rose
+    if (first_beat_edge >= 0 && cycle == reset_high_edge + 1)
+      first_beat_offered = smp_valid;
+    if (first_beat_edge >= 0 && cycle == first_beat_edge) begin
+      if (first_beat_offered && !(smp_valid && smp_ready))
+        report_error($sformatf("the beat offered from edge %0d was not captured at edge %0d, %0d edges after rst_n was captured 1",
+                               reset_high_edge + 1, cycle, RESET_DEPTH + 1));
+      first_beat_edge = -1;
     end
 
     if (!in_reset)
@@ -380,10 +417,14 @@ module ldpc_slice_tb;
   endtask
 
   task automatic release_reset(input int depth);
-    if (reset_depth >= 0 && depth != reset_depth)
-      report_error($sformatf("smp_ready rose %0d edges after rst_n was captured 1, not %0d as after the first reset", depth + 1, reset_depth + 1));
+    if (depth != RESET_DEPTH)
+      report_error($sformatf("smp_ready rose for edge %0d, %0d edges after rst_n was captured 1 at edge %0d, not %0d",
+                             cycle, depth + 1, reset_high_edge, RESET_DEPTH + 1));
     if (reset_depth < 0)
       reset_depth = depth;
+    if (reset_count > 1)
+      $display("- reset: rst_n 0 at edge %0d, last beat + %0d, 1 at edge %0d, smp_ready 1 for edge %0d",
+               reset_edge, reset_edge - last_decoded_edge, reset_high_edge, cycle);
     if (last_output_in_reset > reset_edge + depth)
       report_error($sformatf("dec_valid or tgt_valid changed to 1 at edge %0d, after the reset took effect at edge %0d",
                              last_output_in_reset, reset_edge + depth + 1));
@@ -603,6 +644,7 @@ module ldpc_slice_tb;
       second_value = reply[32 + 8 * (out_byte - 1) +: 8];
       reply_match_first &= dec_data === first_value;
       reply_match_second &= dec_data === second_value;
+      reply_value[8 * (out_byte - 1) +: 8] = dec_data;
     end
     if (dec_last !== (out_byte == REPLY_BYTES - 1))
       report_error($sformatf("dec_last is %0b on byte %0d of reply %0d", dec_last, out_byte, next_reply));
@@ -614,6 +656,8 @@ module ldpc_slice_tb;
                                  next_reply, reply[71:64], reply[31:0], reply[63:32]));
         else
           report_error($sformatf("reply %0d to address %02h is wrong, expected %08h", next_reply, reply[71:64], reply[31:0]));
+      end else if (reply[71:64] == ID_ADDRESS) begin
+        lanes_seen = int'(reply_value - ID_BASE);
       end
       replies_checked++;
       out_state = OUT_IDLE;
@@ -716,6 +760,43 @@ module ldpc_slice_tb;
       report_error("a reset with no segment of vectors after it");
   endtask
 
+  // Edges from a last beat to its first held-sample hand-over: decode_start is sampled 100 edges after
+  // the last beat ("Fixed latency" in the design plan), and the first held sample follows by the
+  // figure of "Decoder schedule" there. Held samples then go over on every fourth edge.
+  function automatic int first_handover_edges(input int lanes);
+    case (lanes)
+      64: return 100 + 5283;
+      128: return 100 + 4207;
+      default: return -1;
+    endcase
+  endfunction
+
+  task automatic wait_handover(input logic [75:0] word, output bit done);
+    int offset;
+    int first;
+    int planned;
+
+    done = 1'b0;
+    offset = int'(signed'(word[31:0]));
+    first = first_handover_edges(lanes_seen);
+    if (first < 0 || !segment_has_last) begin
+      report_error($sformatf("no hand-over edges for LANES %0d from the ID reply, or no last beat before them", lanes_seen));
+      done = 1'b1;
+      return;
+    end
+    planned = last_decoded_edge + first + offset;
+    if (cycle + 1 < planned)
+      return;
+    if (cycle + 1 > planned)
+      report_error($sformatf("the program reached the reset planned for edge %0d late", planned));
+    if (next_reply != reads_transferred)
+      report_error($sformatf("%0d replies still due at the reset planned for edge %0d", reads_transferred - next_reply, planned));
+    $display("- reset planned at edge %0d: last beat + %0d, first hand-over %s %0d (LANES %0d)",
+             planned, first + offset, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, lanes_seen);
+    planned_reset_edge = planned;
+    done = 1'b1;
+  endtask
+
   function automatic bit wait_done(input logic [75:0] word);
     int codeword;
 
@@ -742,6 +823,7 @@ module ldpc_slice_tb;
   task automatic drive();
     logic [75:0] word;
     int steps;
+    bit done;
 
     if (trigger_hit) begin
       trigger_hit = 1'b0;
@@ -810,6 +892,14 @@ module ldpc_slice_tb;
         end
         OP_WAIT_BYTE, OP_WAIT_TARGET, OP_WAIT_AFTER_LAST, OP_WAIT_DUE: begin
           if (!wait_done(word)) begin
+            present_nothing();
+            return;
+          end
+          pc++;
+        end
+        OP_WAIT_HANDOVER: begin
+          wait_handover(word, done);
+          if (!done) begin
             present_nothing();
             return;
           end

@@ -28,6 +28,7 @@ OP_WAIT_TARGET = 5
 OP_WAIT_AFTER_LAST = 6
 OP_WAIT_DUE = 7
 OP_LIMIT = 8
+OP_WAIT_HANDOVER = 9
 OP_END = 15
 
 FLAG_KIND = 1 << 0
@@ -98,6 +99,13 @@ class WaitAfterLast:
 class WaitDue:
     codeword: int
     before: int
+
+
+@dataclass
+class WaitHandover:
+    """Waits for an edge counted from the first held-sample hand-over after the last beat, which the bench
+    knows for the lane count that the ID register gives."""
+    offset: int
 
 
 @dataclass
@@ -269,6 +277,8 @@ class Case:
             return record(OP_WAIT_AFTER_LAST, 0, item.cycles)
         if isinstance(item, WaitDue):
             return record(OP_WAIT_DUE, 0, item.codeword | item.before << 16)
+        if isinstance(item, WaitHandover):
+            return record(OP_WAIT_HANDOVER, 0, item.offset & 0xFFFF_FFFF)
         if isinstance(item, ResetAt):
             data = item.cycles | int(item.traffic) << 16
             if item.codeword >= 0:
@@ -577,12 +587,67 @@ def rate():
     return case
 
 
-RUNS = [workload, status, reset, gaps, framing_case, extremes, cancel, rate, levels]
+# Two levels and little noise, so that every context has held samples and a stray one moves its mean
+TWO_LEVELS = tuple(30.0 if (e >> 1) & 1 else -40.0 for e in range(8))
+QUIET = 7.0
+
+# Resets in the hand-over as (cycles, rst_n low edge R after the first hand-over edge). Held sample k goes
+# over at edge 4k, k = 0 to 134, and every register is in reset from R + 4. Offsets -4 to 532 in steps
+# of four therefore put a hand-over on R + 4 (the first, sample 56 and the last), 536 is the last
+# hand-over itself, and 221 and 222 fall between hand-overs.
+HANDOVER_RESETS = [(1, 220), (2, 220), (1, -4), (1, 532), (2, 536), (1, 221), (2, 222)]
+
+
+def level_beats(seed):
+    return stream.sample_beats(channel.codeword_samples(seed=seed, sigma=QUIET, levels=TWO_LEVELS).samples)
+
+
+def level_reads(half):
+    contexts = range(4 * half, 4 * half + 4)
+    return [read(MEAN + e) for e in contexts] + [read(VARIANCE + e) for e in contexts]
+
+
+def short_reset():
+    """A one-cycle reset two edges after a last beat, in the throttle, with the next beat offered from the
+    edge after rst_n rises. Then one- and two-cycle resets across the hand-over of held samples, each during
+    a codeword of its own and followed by a whole codeword that ends a window, whose targets and levels
+    must hold none of the samples handed over before the reset."""
+    seeds = 1000 + np.arange(2 * len(HANDOVER_RESETS) + 1)
+    items = [read(registers.ID), write(CONTROL, WINDOW_EVERY_CODEWORD)]
+    items += level_beats(seeds[0])
+    items += [WaitAfterLast(2), ResetAt(cycles=1, traffic=False), Segment(), Idle(1)]
+    cut = level_beats(seeds[1])
+    items += cut[:1] + [write(CONTROL, WINDOW_EVERY_CODEWORD)] + cut[1:]
+    for n, (cycles, offset) in enumerate(HANDOVER_RESETS):
+        whole = level_beats(seeds[2 * n + 2])
+        items += [WaitHandover(offset), ResetAt(cycles=cycles, traffic=False), Segment(), Idle(1)]
+        items += [write(CONTROL, WINDOW_EVERY_CODEWORD)] + whole + [WaitTarget(0)] + level_reads(n % 2)
+
+        # The levels must tell whether the cut codeword's held samples reach the next window
+        alone = stream.run_stream([write(CONTROL, WINDOW_EVERY_CODEWORD)] + whole, lanes=LANES)
+        mixed = stream.run_stream([write(CONTROL, 0x11)] + cut + whole, lanes=LANES)
+        differs(alone.targets[0].means[0], mixed.targets[0].means[0], "a held sample kept across a reset")
+
+        if n + 1 < len(HANDOVER_RESETS):
+            cut = level_beats(seeds[2 * n + 3])
+            items += cut
+    case = Case("short_reset", items)
+
+    # Either lane count may be built, and the bench takes the hand-over edges from this reply
+    case.replies[0].values = (registers.ID_BASE + 64, registers.ID_BASE + 128)
+    return case
+
+
+RUNS = [workload, status, reset, gaps, framing_case, extremes, cancel, rate, levels, short_reset]
 
 
 def main():
+    """Writes every run's vectors, or only those of the runs named on the command line."""
+    names = set(sys.argv[1:])
     CASES.mkdir(parents=True, exist_ok=True)
     for make in RUNS:
+        if names and make.__name__.removesuffix("_case") not in names:
+            continue
         case = make()
         case.write()
         print(case.summary())

@@ -33,8 +33,16 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 passed=0
 failed=0
 for plusargs in "${runs[@]}"; do
-  if [ -n "${ONLY:-}" ] && [[ "$plusargs" != *"$ONLY"* ]]; then
-    continue
+  if [ -n "${ONLY:-}" ]; then
+    chosen=0
+    for only in $ONLY; do
+      if [[ "$plusargs" == *"$only"* ]]; then
+        chosen=1
+      fi
+    done
+    if [ "$chosen" -eq 0 ]; then
+      continue
+    fi
   fi
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   log="$folder/run.$name.log"

@@ -1,9 +1,9 @@
 #!/bin/bash
-# Sustained workload at LANES = 128, built from a copy of the top whose default is changed
+# Workload and short-reset runs at LANES = 128, built from a copy of the top whose default is changed
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-folder=build/bench/lanes128
+folder=${BENCH_FOLDER:-build/bench}/lanes128
 mkdir -p "$folder"
 
 sed -E 's/(parameter[^;=]*LANES[[:space:]]*=[[:space:]]*)64/\1128/' rtl/ldpc_slice.sv > "$folder/ldpc_slice.sv"
@@ -16,5 +16,5 @@ files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["
 SLICE_FILES=$(echo " $files " | sed "s# rtl/ldpc_slice.sv # $folder/ldpc_slice.sv #")
 export SLICE_FILES
 export BENCH_FOLDER=$folder
-export ONLY=workload
+export ONLY="workload short_reset"
 exec bash tests/run_bench.sh
