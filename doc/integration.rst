@@ -157,9 +157,13 @@ The block is not signed off. The second whole sign-off run on run p5's layout en
 ================================ ==========================================================================================
 Item                             What it means for the chip
 ================================ ==========================================================================================
-``ldpc_slice:rtl``               Sign-off's comparison of the final netlist with the RTL does not close, mostly because the
-                                 check loses cloned registers. The final netlist is proven equal to the synthesized one and
-                                 passes the bench, so the netlist, not the RTL, is the model for gate-level work.
+``ldpc_slice:rtl:registers``     Sign-off's comparison of the final netlist with the RTL does not close on the registers.
+                                 532 write-buffer, rotator and ``hold_llr`` bits fail before cloning, since synthesis
+                                 re-encodes the registers that their next state reads, and the check loses the partners
+                                 of the cloned registers after it. The final netlist is proven equal to the synthesized one
+                                 and passes the bench, so the netlist, not the RTL, is the model for gate-level work.
+``ldpc_slice:rtl:macros``        The same check fails 1,596 SRAM inputs once registers are cloned, a fault of the check.
+                                 Equivalence of the final and synthesized netlists covers them.
 ``make check-views``             On run p15 the Liberty views give five output setup arcs 5.2 to 6.8 ps more slack than
                                  the flat database (``tgt_mean[9]`` to ``[11]``), over the check's 5 ps tolerance: their output
                                  buffers sit far from the pins, and the views leave out most of the port wire's resistive
