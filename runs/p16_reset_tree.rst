@@ -64,7 +64,7 @@ The detailed route from the guides left 72,388 violations after its first iterat
 Touch-up stage
 --------------
 
-The touch-up stage of commit 4c8d0d7 first moves every output buffer onto its pin. On this database it moved 29 buffers, from 2.8 um (``scan_out[0]``) to 46.4 um (``tgt_mean[15]``), the ``tgt_mean`` buffers among them. The hold patch then put 18 delay cells on the 19 ends under 5 ps, with none left, and the stage legalized 47 new or moved cells and routed their 94 nets again beside the wires that stay. Its first detailed route stopped on DRT-1231 at the scan-enable pin of ``u_decoder.g_group[1].u_pass2.g_lane[1].u_lane.old_state[0][6]``, a register that the stage had not touched, and the stage took that net's wires off and started the router again, as it does for this error. That second attempt was still running at 05:45 UTC, when this record was written, so the touch-up stage, finishing and the views are still to complete.
+The touch-up stage of commit 4c8d0d7 first moves every output buffer onto its pin. On this database it moved 29 buffers, from 2.8 um (``scan_out[0]``) to 46.4 um (``tgt_mean[15]``), the ``tgt_mean`` buffers among them. The hold patch then put 18 delay cells on the 19 ends under 5 ps, with none left, and the stage legalized 47 new or moved cells and routed their 94 nets again beside the wires that stay. Its first detailed route stopped on DRT-1231 at the scan-enable pin of ``u_decoder.g_group[1].u_pass2.g_lane[1].u_lane.old_state[0][6]``, a register that the stage had not touched, and the stage took that net's wires off and started the router again, as it does for this error. The second attempt stopped the same way at the scan-enable pin of ``u_decoder.check_read_data[352]``, also untouched, and the third attempt was in its pin access at 05:53 UTC, when this record was written, so the touch-up stage, finishing and the views are still to complete. Each attempt costs about 13 minutes of pin access before routing starts; the stage allows five restarts.
 
 Not run
 -------
