@@ -3,7 +3,7 @@ Run p16: the reset tree with every unit's leaves at RESET_DEPTH
 
 Run p16 is the RTL of commit bea4291 built with ``make`` from synthesis on a machine whose build cache held nothing from earlier runs. The RTL differs from run p15's (commit 1915937) only in the reset. The decoder used to pass its unit reset through a branch register of its own and then its leaves, one register more than every other unit, so its registers entered reset one edge after the rest. After a one-cycle reset the extractor therefore still handed a held sample to the estimator on edge *R* + 4, when the estimator had just been cleared, and the estimator took it for a codeword that no longer existed. The next window was then binned against stale decoded bits. In the same way, ``smp_ready`` read the throttle counter, which the input unit's leaves clear only at *E* + 3, so a one-cycle reset during the throttle released ``smp_ready`` one edge late.
 
-The reset tree now has one unit register for each branch of the decoder's leaves (four at 64 lanes, six at 128), and the decoder's own branch stage is gone. The throttle's hold term is masked while the input unit's leaves are asserted, the estimator's assertions are masked by the leaves that clear the state they read, and the mapper latency monitor's queue is cleared on the leaves' edges. The flop count is unchanged at 40,679 (the decoder's four branch registers move into the tree).
+The reset tree now has one unit register for each branch of the decoder's leaves (four at 64 lanes, six at 128), and the decoder's own branch stage is gone. The throttle's hold term is masked while the input unit's leaves are asserted, the estimator's assertions are masked by the leaves that clear the state they read, and the mapper latency monitor's queue is cleared on the leaves' edges. Synthesis has one flop fewer than on commit 1915937 (40,679 against 40,680), since the decoder's unit register and its four branch registers become four unit registers.
 
 Function
 --------
@@ -50,7 +50,7 @@ placed              532 of 41,036                   0                        6 /
 cloning             9,028 of 41,359                 1,596 of 2,286           134 / 345
 =================== =============================== ======================== ===========================
 
-The 532 on the placed database are 512 ``buffer_data`` slot bits, the four ``spill`` bits and four ``head`` bits of the write buffer and eight of rotator 0's pass-1 ``block_shift`` bits without a partner, and four ``hold_llr`` bits that differ; 16 reciprocal and square bits are left undecided and rest on the random runs. These are the figures of run p7, so the reset change adds no mismatch. They stand in ``signoff/pending`` as the design's own row ``ldpc_slice:rtl:registers``, and the macro inputs, which fail only once registers are cloned, as the tool row ``ldpc_slice:rtl:macros``. Both runs name those rows as open.
+The 532 on the placed database are 512 ``buffer_data`` slot bits, the four ``spill`` bits and four ``head`` bits of the write buffer and eight of rotator 0's pass-1 ``block_shift`` bits without a partner, and four ``hold_llr`` bits that differ; 16 reciprocal and square bits are left undecided and rest on the random runs. Run p7's placed database gave the same count, 532. They stand in ``signoff/pending`` as the design's own row ``ldpc_slice:rtl:registers``, and the macro inputs, which fail only once registers are cloned, as the tool row ``ldpc_slice:rtl:macros``. Both runs name those rows as open.
 
 Detailed routing and the ECO stage
 ----------------------------------

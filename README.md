@@ -2,7 +2,7 @@
 
 `ldpc_slice` is one downstream LDPC decoder slice of a 50G-PON ONU receiver, implemented as a flat ASAP7 block at 1.125 GHz (888 ps) with ten SRAM macros. It maps FFE samples to 4-bit channel LLRs with a context-dependent quadratic, decodes each 17,280-bit codeword of the LDPC(17280, 14592) code with four iterations of layered offset min-sum on 64 check-node lanes, and sends the information bits out at a fixed latency. An estimator refits the mapper coefficients from the decoded traffic and sends level targets back to the FFE.
 
-The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The current RTL (commit bea4291 and after) gives every unit's reset leaves the same depth, so that a reset of any length clears the decoder with the other units and releases `smp_ready` at the edge that the interface gives; the bench, coverage, mutants, the 128-lane runs and the four-state reset simulation pass on it. Its layout is run p16 (`runs/p16_reset_tree.rst`), built with `make` from synthesis through detailed routing and the ECO stage, both ending with no router violation; its touch-up and finishing stages and every sign-off check of its layout are still to run. The layout figures of the table that name run p15 are from the RTL of commit 1915937, before the reset change: on that layout sign-off's slack, electrical and clocks checks passed at every corner in both modes (setup +8.1 ps at SS, hold +4.7 ps at FF), drc passed, and so did every other sign-off class that was run on it with `--only`, and the own checks of stage balance, Vt mix, fanout and scan shift. No whole sign-off run has judged run p15 or run p16. The last whole run (run p5's layout, `runs/p5_signoff.rst`) ended with SIGNOFF FAIL on three pending rows that had nothing left under them. The open items are the rtl check (the design's own re-encoded write-buffer registers, and a fault of the check on cloned registers) and the port-view check, which missed on five `tgt_mean` output arcs on run p15.
+The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The current RTL is that of commit bea4291 and after, the reset change described under "Outline and RTL freeze"; the bench, coverage, mutants, the 128-lane runs and the four-state reset simulation pass on it. Its layout is run p16 (`runs/p16_reset_tree.rst`), built with `make` from synthesis through detailed routing and the ECO stage, both ending with no router violation; its touch-up and finishing stages and every sign-off check of its layout are still to run. The layout figures of the table that name run p15 are from the RTL of commit 1915937, before the reset change: on that layout sign-off's slack, electrical and clocks checks passed at every corner in both modes (setup +8.1 ps at SS, hold +4.7 ps at FF), drc passed, and so did every other sign-off class that was run on it with `--only`, and the own checks of stage balance, Vt mix, fanout and scan shift. No whole sign-off run has judged run p15 or run p16. The last whole run (run p5's layout, `runs/p5_signoff.rst`) ended with SIGNOFF FAIL on three pending rows that had nothing left under them. The open items are the rtl check (the design's own re-encoded write-buffer registers, and a fault of the check on cloned registers) and the port-view check, which missed on five `tgt_mean` output arcs on run p15.
 
 ![Layout of run p15, finished after the touch-up stage](runs/layout_p15_final.png)
 
