@@ -66,37 +66,6 @@ puts [format "Touch-up: %d cells new or moved, %d nets to route again, %d hold e
 # detail from their guides beside the wires that stay.
 route_global -end_incremental -congestion_report_file $build/reports/congestion_touchup.rpt -verbose
 global_connect
-
-# Every scan-enable net loses its wires too, and is routed again from the
-# guides that it kept. On run p16 the incremental detailed route stopped
-# on DRT-1231 (a pin without access point) at the SE pin of an untouched
-# register three times, about 17 minutes each, farther across the die at
-# each attempt, and never at another kind of pin; runs p5 and p8 stopped
-# the same way on SE pins. Taking only the scan-enable nets with a pin
-# within 3 um of a guide of the nets routed again (193 nets) did not
-# include any of the three. The nets are held at 0 in the functional mode
-# and at 1 in the shift mode, so their new wires move no timed path of
-# either mode. The restarts of route_detailed_restarting (flow/eco_steps.tcl)
-# stay as the fallback for any other pin.
-set routed_again [dict create]
-foreach net $nets { dict set routed_again [$net getName] 1 }
-set enable_nets [dict create]
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SE]
-  if {$iterm eq "NULL" || $iterm eq ""} continue
-  set net [$iterm getNet]
-  if {$net eq "NULL" || $net eq "" || [dict exists $routed_again [$net getName]]} continue
-  if {[dict exists $enable_nets [$net getName]]} continue
-  if {[llength [$net getGuides]] == 0} { error "Touch-up: scan-enable net [$net getName] has no guides" }
-  dict set enable_nets [$net getName] $net
-}
-set enable_pins 0
-foreach net [dict values $enable_nets] {
-  incr enable_pins [llength [$net getITerms]]
-  set wire [$net getWire]
-  if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
-}
-puts "Touch-up: the wires of [dict size $enable_nets] scan-enable nets ($enable_pins pins) are taken off too"
 set_thread_count 8
 route_detailed_restarting $build/reports/touchup_drc.rpt
 check_antennas -report_file $build/reports/touchup_antennas.rpt
