@@ -18,53 +18,11 @@ With assertions off, all eight targets of the window after the reset were wrong 
 
 On the new RTL these pass:
 
-============================================================== ==========================================================
-Check                                                          Result
-============================================================== ==========================================================
-``tests/run_bench.sh`` (64 lanes)                              10 of 10 runs; ``short_reset`` in about 7 s
-``make check-bench-128``                                       ``workload`` and ``short_reset``; interval 6,000, latency
-                                                               4,536, spread 0, mapper latency 4
-Decoder and front-end unit benches                             pass (both lane counts for the decoder)
-``scripts/reset_xsim``                                         control outputs known from cycle 32 of reset
-``signoff run --only lock,design,bench,coverage,mutants -j 4`` 5 passed in 13 min; bench 13 of 13 items, the same three
-                                                               mutant survivors as ``mutants_07f068c.rst``
-``python3 scripts/gen_stage_map.py --check``                   the stage map is the RTL's, 220 rows
-============================================================== ==========================================================
+=========================================================- Start 1 (commit 4c8d0d7) took off only the 94 nets. Its detailed route stopped on DRT-1231 in the first iteration at the SE pin of ``g_group[1].u_pass2.g_lane[1].u_lane.old_state[0][6]``, and after the restart at the SE pin of ``check_read_data[352]``; the end of the last session stopped it in its third attempt.
+- Start 2 (commit 8c1a3ff) also took off the 193 scan-enable nets with a pin within 3 um of a guide of the 94 nets. It stopped at the same two pins, then at the SE pin of ``g_group[7].u_pass2.g_lane[0].u_lane.new_state[2][9]`` at 40% of the first iteration, and was stopped by hand at 07:33 UTC.
+- Start 3 (commit 173fe26) took off all 2,083 scan-enable nets (44,148 pins). The first iteration left 7,714 violations and the second 362, and the third stopped on DRT-1231 at the D pin of ``g_group[3].u_pass2.g_lane[5].u_lane.new_state[3][2]``; after the restart 9,699 and 2,342, and then the SI pin of ``g_group[2].u_pass2.g_lane[7].u_lane.old_state[3][3]``. It was stopped by hand at 09:12 UTC.
 
-Synthesis to global route
--------------------------
-
-Synthesis gave 215,247 cells (203,913 logic cells, 40,679 flops) and 27,218.2 um2 of cell area, and ``flow/synth_timing.tcl`` a worst slack of +172.6 ps at ``held_bits[1]`` (run s6 of commit 1915937: +202.6 ps outside the lanes). The floorplan check passes (49.9% at the floorplan, 16 chains of 2,542 or 2,543 flops) and so does the fanout check (496 copies of 121 registers, ``p16_clones.txt``). Setup repair at the cloning stage ended at +2.2 ps from -83.5 ps (45 ends, placement estimates, ideal clock), and after the tree at +0.1 ps from -156.9 ps with ``scan_en`` at 0. The hold patch after the tree took 5,488 ends under its 10 ps margin to none in seven rounds, with 7,881 delay cells.
-
-At global route the first route had no overflow (13 min 18 s), setup repair with ``scan_en`` at 0 went from -72.2 ps on 2,374 ends to +42.0 ps against its 40 ps margin (1,321 resized, 74 buffers), and the hold patch left 16 ends between +0.7 and +10.0 ps, 15 of them pass-2 ``old_message_s2`` registers of group 5. The final resistance-aware route had no overflow either (13 min 45 s, 2,810,235 um). The stage's report then reads hold -3.2 ps (TNS -3.5 ps) on global-route parasitics, and a design area of 57,850 um2 (57%). Stage times: synthesis 4 min, floorplan to the tree 24 min, the repair stage 10 min, global route 66 min.
-
-The rtl check on the placed and cloning databases
---------------------------------------------------
-
-``signoff run --only rtl`` was run on copies of the placed and the cloning stage's databases (19 min each, side by side):
-
-=================== =============================== ======================== ===========================
-Database            registers failing               macro inputs failing     no partner (RTL / netlist)
-=================== =============================== ======================== ===========================
-placed              532 of 41,036                   0                        6 / 12
-cloning             9,028 of 41,359                 1,596 of 2,286           134 / 345
-=================== =============================== ======================== ===========================
-
-The 532 on the placed database are 512 ``buffer_data`` slot bits, the four ``spill`` bits and four ``head`` bits of the write buffer and eight of rotator 0's pass-1 ``block_shift`` bits without a partner, and four ``hold_llr`` bits that differ; 16 reciprocal and square bits are left undecided and rest on the random runs. Run p7's placed database gave the same count, 532. They stand in ``signoff/pending`` as the design's own row ``ldpc_slice:rtl:registers``, and the macro inputs, which fail only once registers are cloned, as the tool row ``ldpc_slice:rtl:macros``. Both runs name those rows as open.
-
-Detailed routing and the ECO stage
-----------------------------------
-
-Detailed routing (``make route``, eight threads) took 76 minutes, with pin access 10 min 42 s. The first iteration left 72,577 violations (peak 24.5 GB), the next ones 13,091, 10,937, 461, 60, 12, 11 and 11, and the ninth none. The routed wire length is 2,373,334 um with 2,636,177 vias, and the antenna check finds no violation.
-
-The routed database was extracted in a session of its own by ``flow/extract_stage.tcl`` (2 min) and taken through the ECO stage, which now sources its steps from ``flow/eco_steps.tcl`` (commit 84f9739). Its port reference differed from sign-off's by 0.1 ps at most at any corner. Before its repairs it read a worst hold of -27.9 ps with ``scan_en`` free over the three corners, and setup repair with ``scan_en`` at 0 started from -87.5 ps on 22 ends (group 0's pass-2 ``posterior`` registers) and ended at +11.6 ps after resizing 16 cells. ``repair_design`` buffered 120 nets (71 buffers), and the slew patch 183 nets over 280 ps.
-The hold patch put 117 delay cells on the ends under its 5 ps margin in two rounds, with none left. The stage then legalized 388 new, resized or moved cells (largest move 35.4 um), routed 788 nets again globally with no overflow, and took the wires off all 235,413 signal nets for the detailed route from the guides.
-The detailed route from the guides left 72,388 violations after its first iteration and none after its eighth (2,364,401 um), with no restart on DRT-1231, and its antenna check finds no violation. The stage took 98 minutes (03:28 to 05:06 UTC), its stage report reads hold +5.0 ps (the hold patch's margin, on the parasitics before the detailed route), and the touch-up stage's opening report on the SPEF of the ECO stage's result reads a worst hold of -9.8 ps on one end, with ``scan_en`` free over the three corners.
-
-Touch-up stage
---------------
-
-The touch-up stage of commit 4c8d0d7 first moves every output buffer onto its pin. On this database it moved 29 buffers, from 2.8 um (``scan_out[0]``) to 46.4 um (``tgt_mean[15]``), the ``tgt_mean`` buffers among them. The hold patch then put 18 delay cells on the 19 ends under 5 ps, with none left, and the stage legalized 47 new or moved cells and routed their 94 nets again beside the wires that stay. Its first detailed route stopped on DRT-1231 at the scan-enable pin of ``u_decoder.g_group[1].u_pass2.g_lane[1].u_lane.old_state[0][6]``, a register that the stage had not touched, and the stage took that net's wires off and started the router again, as it does for this error. The second attempt stopped the same way at the scan-enable pin of ``u_decoder.check_read_data[352]``, also untouched, and the third attempt was in its pin access at 05:53 UTC, when this record was written, so the touch-up stage, finishing and the views are still to complete. Each attempt costs about 13 minutes of pin access before routing starts; the stage allows five restarts.
+Every stop was at a pin of a register that the stage had not touched, and each attempt cost about 17 minutes before routing (pin access 13 min) and, at the third start, about 45 minutes in all. None of the 193 nets of the second start was one of the nets that stopped the router. A pin access run alone (``pin_access``, eight threads, 13 min) on the ECO stage's database gave every one of the 807,952 pins on routed signal nets a preferred access point, both as stored by the ECO stage's route and as computed afresh, so the stops do not come from a pin that has no access point before routing; their cause has not been found. The stage is back at its restart loop alone (commit a785914), and run p16 was finished from the ECO stage's database instead (``make handoff FINISH_FROM=eco``), so the layout judged below is the ECO stage's result without the touch-up: its output buffers stay where the ECO stage left them and its 19 hold ends under 5 ps are not patched.
 
 Not run
 -------
