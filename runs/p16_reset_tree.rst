@@ -24,7 +24,50 @@ On the new RTL these pass:
 
 Every stop was at a pin of a register that the stage had not touched, and each attempt cost about 17 minutes before routing (pin access 13 min) and, at the third start, about 45 minutes in all. None of the 193 nets of the second start was one of the nets that stopped the router. A pin access run alone (``pin_access``, eight threads, 13 min) on the ECO stage's database gave every one of the 807,952 pins on routed signal nets a preferred access point, both as stored by the ECO stage's route and as computed afresh, so the stops do not come from a pin that has no access point before routing; their cause has not been found. The stage is back at its restart loop alone (commit a785914), and run p16 was finished from the ECO stage's database instead (``make handoff FINISH_FROM=eco``), so the layout judged below is the ECO stage's result without the touch-up: its output buffers stay where the ECO stage left them and its 19 hold ends under 5 ps are not patched.
 
+Finishing from the ECO stage and sign-off by check
+--------------------------------------------------
+
+``make handoff FINISH_FROM=eco`` wrote the final database, GDS, SPEF, the three timing views (one session a corner) and the hand-off folder in 16 minutes (09:42 to 09:58 UTC). Sign-off then judged it by check, each run in a folder of its own and side by side: ``--only routing -j 1``, ``--only slack,electrical,clocks -j 3`` and ``--only drc -j 2``.
+
+=========== ======== =================================================================================================
+Check       Verdict  Figures
+=========== ======== =================================================================================================
+routing     PASS     5 of 5 items, 35 min; 2,364,400 um of signal wire
+drc         PASS     3 of 3 items, 55 min; 216 of 1,080 windows
+slack       FAIL     29 of 36 items, 42 min. Setup -57.0 ps at SS in func on 14 of 85,498 ends (TNS -0.354 ns), from
+                     rotator 3's pass-2 ``coarse_s1[65]`` to group 0's pass-2 ``posterior[251]``; TT and FF met. Hold
+                     -8.6, -9.5 and -9.3 ps at SS, TT and FF in both modes on one end, ``scan_in[9]`` to the SI pin of
+                     ``g_group[5].u_pass2.g_lane[1].u_lane.old_state[2][6]``
+electrical  FAIL     7 of 13 items. Four pins over the 320 ps slew limit at every corner in both modes, worst
+                     ``_361431_/A`` at 482.0 ps at SS (``_361708_/B`` 472.0 ps, two ``scan_en_tree_2`` buffers 378.4 and
+                     367.7 ps)
+clocks      FAIL     9 of 10 items, 63 min. Port-register skew 44.8 ps at SS against 44.4 ps, two of 157 port
+                     registers over (``level_variance[89]`` at 494.7 ps, mean 539.5 ps)
+=========== ======== =================================================================================================
+
+The ECO stage's setup repair had ended at +11.6 ps on the SPEF of the routed database and placement estimates for the nets that it changed; the detailed route from the guides then gave -57.0 ps at sign-off. The worst path runs through three buffers on nets of 20 to 28 fF (``place31933``, ``place29898``, ``eco_slew_5249985``) and an AO21 that drives 20.0 fF with a 226.5 ps slew. On run p15 the same stage and route ended at +8.1 ps. The hold end is the one that the touch-up stage's patch would have taken (its opening report read -9.8 ps there), and the four slew pins were not traced further.
+
+Own checks on the same finished layout (``make -k check-stage-balance check-vt-mix check-scan check-views FINISH_FROM=eco``; the first ``make -k own-checks``, without ``FINISH_FROM``, started the touch-up stage again as a prerequisite of the final database, which was stopped, and ran only the checks that need no layout):
+
+========================= ======== ======================================================================================
+Check                     Verdict  Figures
+========================= ======== ======================================================================================
+``check_stage_balance``   FAIL     mapper s1 slowest at 761.1 ps; pass 1 s3 (453.6 ps) and pass 2 s3 (455.3 ps) more than
+                                   20% of the period below it (floor 583.5 ps); the other six stages 625.3 to 737.3 ps
+``check_vt_mix``          PASS     SLVT 0.64% of 234,108 cells
+``scan_shift_sim``        PASS     16 chains, 41,175 scan flops shifted intact
+``check_pins``            PASS     136 pins, 356 shapes
+``check_port_views``      FAIL     17 output setup arcs 5.0 to 7.7 ps more slack in the views than in the database
+                                   (``tgt_mean[9]`` and ``[11]`` to ``[15]``, ``tgt_valid``), at all three corners
+``reset_xsim``            PASS     control outputs known from cycle 32 of reset
+``check_floorplan``       PASS     as at the floorplan stage
+``check_fanout``          PASS     41,175 registers within 24 loads, 496 clones
+``check-bench-128``       PASS     ``workload`` and ``short_reset``, four figures within the limits
+========================= ======== ======================================================================================
+
+The stage-balance miss is new: run p15, with the same lane RTL (commit 1915937), read pass 2 s3 at 772.3 ps and all nine stages within 732.8 to 813.0 ps. The synthesis estimates of the rebalance (pass 1 s3 399.8 ps, pass 2 s3 348.5 ps, ``stage_rebalance_synthesis.rst``) are closer to this run's figures than to run p15's; why the two layouts differ by about 320 ps on the s3 stages has not been traced. The port-view miss is the one of run p15, on the same arcs: the output buffers were not moved, since that is done in the touch-up stage.
+
 Not run
 -------
 
-No sign-off check has judged run p16's layout: slack, electrical, clocks, drc, the gate-level checks, power and ir, and the whole run all wait for the finished layout. Nor have the own checks of the routed block (stage balance, Vt mix, scan shift, clock tree, the views). The figures of run p15 in the README are therefore not this layout's. Whether moving the output buffers onto their pins closes the port-view check (``check_port_views`` in ``signoff/pending``) is known only once the views of the finished layout are checked.
+The touch-up stage has no finished result on run p16, so its hold patch and output-buffer moves are not in the layout. The own clock-tree report (``make report-clock-tree``) was not run on this layout.
