@@ -2,7 +2,7 @@
 
 `ldpc_slice` is one downstream LDPC decoder slice of a 50G-PON ONU receiver, implemented as a flat ASAP7 block at 1.125 GHz (888 ps) with ten SRAM macros. It maps FFE samples to 4-bit channel LLRs with a context-dependent quadratic, decodes each 17,280-bit codeword of the LDPC(17280, 14592) code with four iterations of layered offset min-sum on 64 check-node lanes, and sends the information bits out at a fixed latency. An estimator refits the mapper coefficients from the decoded traffic and sends level targets back to the FFE.
 
-The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The current RTL is that of commit bea4291 and after, the reset change described under "Outline and RTL freeze"; the bench, coverage, mutants, the 128-lane runs and the four-state reset simulation pass on it. Its layout is run p16 (`runs/p16_reset_tree.rst`), built with `make` from synthesis through detailed routing and the ECO stage. Its touch-up stage did not finish: at three starts the incremental detailed route stopped on DRT-1231 at pins of registers that the stage had not touched, and the cause is not found. The layout was therefore finished from the ECO stage (`make handoff FINISH_FROM=eco`), without the touch-up's hold patch and output-buffer moves. On it sign-off's routing and drc checks pass, and slack, electrical and clocks fail: setup -57.0 ps at SS on 14 ends, hold -9.3 ps at FF on one scan-input end, four pins over the slew limit, and a port-register skew 0.4 ps over its limit. The own checks of stage balance and of the port views fail too; Vt mix, scan shift, pins, floorplan, fanout and reset pass. A whole sign-off run on this layout was still running when this was written; its checks so far are under "Whole sign-off run" below. The layout figures that name run p15 are from the RTL of commit 1915937, before the reset change, whose touch-up result passed slack, electrical, clocks and drc.
+The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The current RTL is that of commit bea4291 and after, the reset change described under "Outline and RTL freeze"; the bench, coverage, mutants, the 128-lane runs and the four-state reset simulation pass on it. Its layout is run p16 (`runs/p16_reset_tree.rst`), built with `make` from synthesis through detailed routing and the ECO stage. Its touch-up stage did not finish: at three starts the incremental detailed route stopped on DRT-1231 at pins of registers that the stage had not touched, and the cause is not found. The layout was therefore finished from the ECO stage (`make handoff FINISH_FROM=eco`), without the touch-up's hold patch and output-buffer moves. On it sign-off's routing and drc checks pass, and slack, electrical and clocks fail: setup -57.0 ps at SS on 14 ends, hold -9.3 ps at FF on one scan-input end, four pins over the slew limit, and a port-register skew 0.4 ps over its limit. The own checks of stage balance and of the port views fail too; Vt mix, scan shift, pins, floorplan, fanout and reset pass. A whole sign-off run on this layout ended SIGNOFF FAIL on those three checks, with rtl open ("Whole sign-off run" below). The layout figures that name run p15 are from the RTL of commit 1915937, before the reset change, whose touch-up result passed slack, electrical, clocks and drc.
 
 ![Layout of run p16, finished from the ECO stage](runs/layout_p16_final.png)
 
@@ -33,20 +33,18 @@ Run p16, finished from the ECO stage: the posterior SRAMs in mirrored pairs alon
 | Function checks of sign-off | lock, design, bench, coverage, mutants | all pass in the whole run on run p16 (commit a785914, the same RTL) and on commit af84bc7 (bench 13 of 13 items with the ten runs, `short_reset` among them); mutants with the same three survivors as before (`runs/mutants_07f068c.rst`), coverage passes | whole `signoff run` on run p16; `signoff run --only lock,design,bench,coverage,mutants` on commit af84bc7 (13 min at `-j 4`); whole sign-off run on commit 07f068c (run p5), and the same `--only` checks on the RTL of 37f33b4 and of 1915937 |
 | Reset, four-state | no control output unknown after reset | known from cycle 32 of reset on | `scripts/reset_xsim`, commit bea4291 |
 | Power on the bench's workload | no limit of its own | run p15 (touch-up stage): 141.6 mW at TT on the run `workload` at 888 ps (internal 84.7, switching 33.6, leakage 1.6; clock 31.0, SRAMs 53.8 at the specification's figures), without glitches, so an estimate. Run p5: 143.2 mW | `signoff run --only power` on run p15; second whole run, run p5 |
-| Gate-level checks of sign-off | equiv, gatesim, lvs pass | run p16 (whole run, finished from the ECO stage): equiv 6 of 6, gatesim 20 of 20, lvs 7 of 7 (metal and vias traced to the cells' pins; the kit has no device deck), grid 7 of 7, structure 6 of 6, placement 4 of 4. Run p15 after the touch-up stage: the same classes passed | whole `signoff run` on run p16 (in progress when recorded, "Whole sign-off run"); `signoff run --only equiv,gatesim,lvs,grid,structure` on run p15 |
+| Gate-level checks of sign-off | equiv, gatesim, lvs pass | run p16 (whole run, finished from the ECO stage): equiv 6 of 6, gatesim 20 of 20, lvs 7 of 7 (metal and vias traced to the cells' pins; the kit has no device deck), grid 7 of 7, structure 6 of 6, placement 4 of 4. Run p15 after the touch-up stage: the same classes passed | whole `signoff run` on run p16 ("Whole sign-off run"); `signoff run --only equiv,gatesim,lvs,grid,structure` on run p15 |
 
 ## Whole sign-off run
 
-`signoff run signoff/ldpc_slice.toml --record -j 5` on run p16 finished from the ECO stage (built by `make handoff FINISH_FROM=eco` at commit a785914, `runs/p16_reset_tree.rst`) started at 10:57 UTC. When this section was written, 70 minutes in, these checks had reported:
+`signoff run signoff/ldpc_slice.toml --record -j 5` on run p16 finished from the ECO stage (built by `make handoff FINISH_FROM=eco` at commit a785914, `runs/p16_reset_tree.rst`) ran from 10:57 to 12:45 UTC (1 h 49 min; the routing check, the last to end, 1 h 49 min) and ended **SIGNOFF FAIL**: 24 passed; failed slack, clocks, electrical; open rtl; not applicable frozen, antenna, rebuilt, levels, faults, record. It wrote `runs/signoff.csv` (power 139.3 mW, setup -57.0 ps, hold -9.5 ps, cell area 33,881 um2).
 
 | Verdict | Checks |
 |---|---|
-| PASS | lock, design, size (203,913 of 428,000 cells planned), bench 13 of 13, structure, coverage, crossings, gatesim 20 of 20, equiv 6 of 6, mutants (the same three survivors as `runs/mutants_07f068c.rst`), lvs 7 of 7, placement, power, drc, grid, parasitics |
-| N/A | frozen, rebuilt (nothing listed), antenna (the kit has no antenna rules) |
+| PASS | lock, design, size (203,913 of 428,000 cells planned), bench 13 of 13, structure, coverage, crossings, gatesim 20 of 20, equiv 6 of 6, mutants (the same three survivors as `runs/mutants_07f068c.rst`), lvs 7 of 7, placement, power, drc, grid, parasitics, corners, ir, exceptions, constrained, sdc, macros, routing, goals |
+| N/A | frozen, rebuilt (nothing listed), antenna (the kit has no antenna rules), levels (no hardened block), faults (none listed), record (figures written, not compared) |
 | OPEN | rtl: 9,030 of 41,358 registers and 1,596 of 2,286 macro inputs, both on `signoff/pending` |
-| FAIL | electrical: four slew pins, as in the check run above |
-
-The rest (slack, clocks, routing, ir, corners, sdc, constrained, exceptions, levels, goals, faults, record) was still running, and slack and clocks are expected to fail as in their own runs. `runs/signoff.csv` is renewed only at the end of the run.
+| FAIL | slack (setup -57.0 ps at SS on 14 ends, hold -9.5 ps on one end), electrical (four slew pins), clocks (port-register skew 44.8 against 44.4 ps), the same figures as their own runs |
 
 ## Outline and RTL freeze
 
