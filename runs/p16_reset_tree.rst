@@ -67,6 +67,11 @@ Check                     Verdict  Figures
 
 The stage-balance miss is new: run p15, with the same lane RTL (commit 1915937), read pass 2 s3 at 772.3 ps and all nine stages within 732.8 to 813.0 ps. The synthesis estimates of the rebalance (pass 1 s3 399.8 ps, pass 2 s3 348.5 ps, ``stage_rebalance_synthesis.rst``) are closer to this run's figures than to run p15's; why the two layouts differ by about 320 ps on the s3 stages has not been traced. The port-view miss is the one of run p15, on the same arcs: the output buffers were not moved, since that is done in the touch-up stage.
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/ldpc_slice.toml --record -j 5`` on the same finished layout ran from 10:57 to 12:45 UTC and ended SIGNOFF FAIL: 24 checks passed, slack, clocks and electrical failed with the figures above, rtl was open on the two rows of ``signoff/pending`` (9,030 of 41,358 registers, 1,596 of 2,286 macro inputs), and frozen, antenna, rebuilt, levels, faults and record had nothing to judge. Among the passes: size (203,913 cells), bench 13 of 13, gatesim 20 of 20, equiv 6 of 6, mutants (the same three survivors), lvs 7 of 7, ir (VDD 1.64%, VSS 1.45%) and power (139.3 mW at TT). It wrote ``signoff.csv``.
+
 Not run
 -------
 

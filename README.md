@@ -24,20 +24,20 @@ Run p16, finished from the ECO stage: the posterior SRAMs in mirrored pairs alon
 | Stage balance after routing | within 20% | run p16: **fails**, pass 1 s3 (453.6 ps) and pass 2 s3 (455.3 ps) more than 20% of the period below mapper s1 (761.1 ps). Run p15, the same lane RTL (commit 1915937): passes, nine stages between 732.8 and 813.0 ps; the difference between the two layouts is not traced | `scripts/check_stage_balance` with the final SPEF on run p16 and on run p15 |
 | Fanout after placement | at most 24 loads | run p16: 41,175 registers within 24, 496 clones, each with its original, the original's loads before cloning, its own loads after and the placed slack that called for it (run p15: 41,174 and 494) | `scripts/check_fanout` on run p16's cloning database (`runs/p16_clones.txt`) and on run p15's (`runs/p15_clones.txt`) |
 | SLVT share | at most 25% of cells | 0.64% of 234,108 cells on run p16 (run p15 after the touch-up stage: 0.28% of 233,279) | `scripts/check_vt_mix` on run p16 and on run p15 |
-| Static IR drop | at most 3% per rail | run p15 (touch-up stage): VDD 1.81% (12.6 mV), VSS 1.68% (11.8 mV), the ir check passes. Run p8: VDD 2.23%, VSS 1.85%; run p5 (old grid): 1.91% and 1.88%. Fed at the 481 points where the chip's M8 straps cross the M7 pins, SRAMs at the specification's power, so an estimate | `signoff run --only ir` on run p15 (`runs/p15_eco_touchup.rst`) and on run p8 as routed (`runs/p8_grid.rst`); run p5 |
+| Static IR drop | at most 3% per rail | run p16: VDD 1.64% (11.5 mV), VSS 1.45% (10.1 mV), the ir check passes. Run p15 (touch-up stage): VDD 1.81%, VSS 1.68%; run p8: VDD 2.23%, VSS 1.85%; run p5 (old grid): 1.91% and 1.88%. Fed at the 481 points where the chip's M8 straps cross the M7 pins, SRAMs at the specification's power, so an estimate | whole `signoff run` on run p16; `signoff run --only ir` on run p15 (`runs/p15_eco_touchup.rst`) and on run p8 as routed (`runs/p8_grid.rst`); run p5 |
 | Floorplan | 3:2 at 50%, keep-out, pin sides, orientations, chains, layers | 396.90 x 264.60 um (fixed) at 49.9%, all met; 16 chains of 2,542 or 2,543 flops hold all 40,679 scan flops | `scripts/check_floorplan` on run p16 |
 | Routing (sign-off routing check) | no open, short or rule violation, nothing above M7 | run p16: passes, 5 of 5 items (35 min), 2,364,400 um of signal wire. Run p5: passes | `signoff run --only routing` on run p16; run p5 |
 | DRC (sign-off deck) | no marker in a judged rule | run p16: passes (216 of 1,080 windows, 55 min at `-j 2`). Run p15 after the touch-up stage: passes. Run p8 as routed: 17 markers; run p5: 259 V1.S.3 markers | `signoff run --only drc` on run p16 and on run p15; runs p8 and p5 |
 | Final netlist against the RTL (sign-off rtl check) | every register and macro input matches | run p16: on the placed database 532 of 41,036 registers fail and no macro input, and on the cloning stage's database 9,028 of 41,359 registers and 1,596 of 2,286 macro inputs. The 532 are the design's (write-buffer slot bits behind registers that synthesis re-encodes, the re-encoded bits themselves, rotator 0's pass-1 `block_shift` bits and four `hold_llr` bits) and stand as the open row `ldpc_slice:rtl:registers`; the part that cloning adds is a fault of the check, which loses cloned registers' partners (the tool row `ldpc_slice:rtl:macros`, with equiv on the final netlist and the rtl check on the placed database standing in). Run p15 after the ECO stage: 9,024 of 41,354 registers and the same 1,596 macro inputs | `signoff run --only rtl` on run p16's placed and cloning databases (19 min each), on run p15 after the ECO stage (22 min), on run p7's stage databases (`runs/p7_rebuild.rst`) |
-| Planned size (`cells` in the limits) | 428,000 cells planned; sign-off's size check allows 1.5 times that in the synthesized netlist, buffers and ties aside | 204,230 counted by the check on the netlist of 1915937 (run p5's RTL of 37f33b4: 204,357); run p16's synthesis (commit bea4291) has 203,913 logic cells by its own report, not yet counted by the check | `signoff run --only size` on run p15; `build/synth/report.txt` of run p16 |
+| Planned size (`cells` in the limits) | 428,000 cells planned; sign-off's size check allows 1.5 times that in the synthesized netlist, buffers and ties aside | 203,913 counted by the check on run p16's netlist (commit bea4291; 204,230 on the netlist of 1915937) | whole `signoff run` on run p16; `signoff run --only size` on run p15 |
 | Function checks of sign-off | lock, design, bench, coverage, mutants | all pass in the whole run on run p16 (commit a785914, the same RTL) and on commit af84bc7 (bench 13 of 13 items with the ten runs, `short_reset` among them); mutants with the same three survivors as before (`runs/mutants_07f068c.rst`), coverage passes | whole `signoff run` on run p16; `signoff run --only lock,design,bench,coverage,mutants` on commit af84bc7 (13 min at `-j 4`); whole sign-off run on commit 07f068c (run p5), and the same `--only` checks on the RTL of 37f33b4 and of 1915937 |
 | Reset, four-state | no control output unknown after reset | known from cycle 32 of reset on | `scripts/reset_xsim`, commit bea4291 |
-| Power on the bench's workload | no limit of its own | run p15 (touch-up stage): 141.6 mW at TT on the run `workload` at 888 ps (internal 84.7, switching 33.6, leakage 1.6; clock 31.0, SRAMs 53.8 at the specification's figures), without glitches, so an estimate. Run p5: 143.2 mW | `signoff run --only power` on run p15; second whole run, run p5 |
+| Power on the bench's workload | no limit of its own | run p16: 139.3 mW at TT on the run `workload` at 888 ps (internal 82.7, switching 33.4, leakage 1.6; clock 28.5, SRAMs 53.8 at the specification's figures), without glitches, so an estimate. Run p15 (touch-up stage): 141.6 mW; run p5: 143.2 mW | whole `signoff run` on run p16; `signoff run --only power` on run p15; run p5 |
 | Gate-level checks of sign-off | equiv, gatesim, lvs pass | run p16 (whole run, finished from the ECO stage): equiv 6 of 6, gatesim 20 of 20, lvs 7 of 7 (metal and vias traced to the cells' pins; the kit has no device deck), grid 7 of 7, structure 6 of 6, placement 4 of 4. Run p15 after the touch-up stage: the same classes passed | whole `signoff run` on run p16 ("Whole sign-off run"); `signoff run --only equiv,gatesim,lvs,grid,structure` on run p15 |
 
 ## Whole sign-off run
 
-`signoff run signoff/ldpc_slice.toml --record -j 5` on run p16 finished from the ECO stage (built by `make handoff FINISH_FROM=eco` at commit a785914, `runs/p16_reset_tree.rst`) ran from 10:57 to 12:45 UTC (1 h 49 min; the routing check, the last to end, 1 h 49 min) and ended **SIGNOFF FAIL**: 24 passed; failed slack, clocks, electrical; open rtl; not applicable frozen, antenna, rebuilt, levels, faults, record. It wrote `runs/signoff.csv` (power 139.3 mW, setup -57.0 ps, hold -9.5 ps, cell area 33,881 um2).
+`signoff run signoff/ldpc_slice.toml --record -j 5` on run p16 finished from the ECO stage (built by `make handoff FINISH_FROM=eco` at commit a785914, `runs/p16_reset_tree.rst`) ran from 10:57 to 12:45 UTC (1 h 49 min, the routing check the last to end) and ended **SIGNOFF FAIL**: 24 passed; failed slack, clocks, electrical; open rtl; not applicable frozen, antenna, rebuilt, levels, faults, record. It wrote `runs/signoff.csv` (power 139.3 mW, setup -57.0 ps, hold -9.5 ps, cell area 33,881 um2).
 
 | Verdict | Checks |
 |---|---|
@@ -76,7 +76,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make check-stage-balance`, `make stage-map` | stage balance of the routed block from the register map, and the map regenerated from the RTL |
 | `make signoff` | the whole sign-off run and the project's own checks |
 
-From a clean checkout, `make finish ECO=0` took 3 h 33 min on run p11 with eight threads, with two trial global routes beside it: synthesis 4 min, floorplan to the tree 21 min, the repair stage 17 min, global route 85 min, detailed route 72 min and finishing 14 min. The ECO stage took 1 h 34 min and 1 h 40 min on runs p13 and p14, beside other runs (its detailed route from the guides 1 h 05 min and 1 h 09 min, peak 31.6 GB), and 1 h 11 min on run p15 after a 2 min extraction; on run p15 the extraction of its result took 2 min, the touch-up stage 39 min (peak 30.1 GB) and finishing with its three views 13 min, and a whole sign-off run took 4 h 26 min on run p5, so `make signoff` is best run in two parts, `make finish` and then `make signoff`, which starts from the finished layout. Run p16, from an empty build folder with nothing else on the machine but short checks, took 4 min for synthesis, 24 min from the floorplan to the tree, 10 min for the repair stage, 66 min for global route, 76 min for detailed route, 2 min for extraction and 98 min for the ECO stage (router peak 30.2 GB).
+From a clean checkout, `make finish ECO=0` took 3 h 33 min on run p11 with eight threads, with two trial global routes beside it: synthesis 4 min, floorplan to the tree 21 min, the repair stage 17 min, global route 85 min, detailed route 72 min and finishing 14 min. The ECO stage took 1 h 34 min and 1 h 40 min on runs p13 and p14, beside other runs (its detailed route from the guides 1 h 05 min and 1 h 09 min, peak 31.6 GB), and 1 h 11 min on run p15 after a 2 min extraction; on run p15 the extraction of its result took 2 min, the touch-up stage 39 min (peak 30.1 GB) and finishing with its three views 13 min, and a whole sign-off run took 4 h 26 min on run p5 and 1 h 49 min on run p16 (`-j 5`, its routing check the last to end), so `make signoff` is best run in two parts, `make finish` and then `make signoff`, which starts from the finished layout. Run p16, from an empty build folder with nothing else on the machine but short checks, took 4 min for synthesis, 24 min from the floorplan to the tree, 10 min for the repair stage, 66 min for global route, 76 min for detailed route, 2 min for extraction and 98 min for the ECO stage (router peak 30.2 GB).
 
 ## Layout of the repository
 
