@@ -14,7 +14,7 @@ OPENROAD := openroad -no_init -exit
 KLAYOUT := klayout -zz
 CORNERS := slow typical fast
 
-.PHONY: all synth floorplan place tree cts groute route eco touchup finish handoff signoff ci-place picture FORCE
+.PHONY: all synth floorplan place tree cts groute route eco touchup reroute finish handoff signoff ci-place picture FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -106,10 +106,15 @@ $(FLOW)/eco.spef: $(FLOW)/eco_extract.sha
 $(FLOW)/touchup.sha: $(FLOW)/eco.odb $(FLOW)/eco.spef FORCE
 	$(call stamp,$(STAGE_INPUTS) flow/steps.tcl flow/eco_steps.tcl flow/touchup.tcl $(FLOW)/eco_extract.sha)
 
-# Finishing starts from the touch-up stage, or with ECO=0 straight from
+# The repair route runs the router's repair iterations on the touch-up
+# stage's database, which stops after the incremental ones.
+$(FLOW)/reroute.sha: $(FLOW)/touchup.odb FORCE
+	$(call stamp,$(STAGE_INPUTS) flow/reroute.tcl $(FLOW)/touchup.sha)
+
+# Finishing starts from the repair route, or with ECO=0 straight from
 # detailed routing, for a pass through sign-off of the layout as routed
 ECO ?= 1
-export FINISH_FROM := $(if $(filter 1,$(ECO)),touchup,route)
+export FINISH_FROM := $(if $(filter 1,$(ECO)),reroute,route)
 $(FLOW)/finish.sha: $(FLOW)/$(FINISH_FROM).odb FORCE
 	$(call stamp,$(STAGE_INPUTS) flow/finish.tcl $(FLOW)/$(FINISH_FROM).sha)
 
@@ -124,6 +129,7 @@ groute: $(FLOW)/groute.odb
 route: $(FLOW)/route.odb
 eco: $(FLOW)/eco.odb
 touchup: $(FLOW)/touchup.odb
+reroute: $(FLOW)/reroute.odb
 
 # Final database, GDS and timing views
 $(FLOW)/final.odb: $(FLOW)/finish.sha

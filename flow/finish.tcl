@@ -1,8 +1,8 @@
 # Finish: fill, final database and the hand-off views
 
 source flow/common.tcl
-# The Makefile names the stage to start from: touchup, or route with ECO=0
-load_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "touchup"}] 1
+# The Makefile names the stage to start from: reroute, or route with ECO=0
+load_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "reroute"}] 1
 
 # Fill
 # Every row is filled and the taps stay, with fillers of both flavours, since

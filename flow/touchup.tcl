@@ -1,11 +1,19 @@
 # Touch-up on the ECO stage's routed database
 # The ECO stage routes every signal net again from the guides, so its
 # result is a new detailed route whose timing moves by a few ps everywhere.
-# This stage moves the output buffers onto their pins, mends what is left
-# with the hold patch alone and routes only the nets that it changes,
-# keeping every other wire as the ECO stage left it. On run p15 the ECO stage's result met setup at every corner
-# (+8.1 ps at SS) and missed hold at FF by 0.4 ps on one end, from rotator
-# 2's pass-1 copy register g_high[9].copy[0] to its coarse_s1[105].
+# This stage mends what that route leaves and routes only the nets that it
+# changes, keeping every other wire as the ECO stage left it: setup by
+# swapping cells on the failing paths to their SLVT twins, whose layout
+# differs only in the threshold implant, so that no wire moves; the two
+# port registers whose clock arrives too early behind a clock buffer; slew
+# by a buffer halfway along each net over the limit; the output buffers on
+# their pins; and hold by the hold patch.
+# On run p16 the ECO stage's result, judged by sign-off, missed setup at SS
+# by 57.0 ps on 14 ends (rotator 3's pass-2 coarse_s1 to group 0's pass-2
+# posterior), hold by 9.5 ps on scan_in[9] to one SI pin, the slew limit on
+# four pins, and the port-register skew by 0.4 ps
+# (level_variance[89] and [64], 44.8 ps before the mean clock arrival at SS,
+# against 44.4).
 
 set ::env(CORNERS) {slow typical fast}
 source flow/common.tcl
@@ -17,6 +25,156 @@ source flow/eco_steps.tcl
 load_routed eco $build/eco.spef
 report_stage touchup_before
 snapshot_routed
+
+# Setup by threshold swaps
+# Every LVT cell on the worst path of each end under the margin at SS,
+# with scan_en at 0 as in the functional mode, becomes its SLVT twin, in
+# rounds until no end is under the margin or a round swaps nothing. The
+# twins have the same footprint and pins, so the cell stays where it is
+# with its wires, and the snapshot takes the new master as routed.
+proc swap_setup {margin rounds} {
+  global routed
+  set_case_analysis 0 [get_ports scan_en]
+  set swapped 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$margin - 0.001}]]
+    if {[llength $paths] == 0} break
+    set before $swapped
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} continue
+        set twin [get_lib_cells -quiet ${base}_ASAP7_75t_SL]
+        if {[llength $twin] == 0} continue
+        replace_cell [get_cells [string map {/ \\/} [$inst getName]]] [lindex $twin 0]
+        dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        incr swapped
+      }
+    }
+    puts [format "Setup swaps: round %d, %d ends under %.1f ps, %d cells swapped so far" \
+      $round [llength $paths] $margin $swapped]
+    if {$swapped == $before} break
+  }
+  set worst [sta::worst_slack_cmd max]
+  unset_case_analysis [get_ports scan_en]
+  return [list $swapped $worst]
+}
+lassign [swap_setup 10.0 6] swapped worst
+puts [format "Touch-up: %d cells swapped to SLVT, worst setup slack %.1f ps with scan_en at 0" $swapped [sta::time_sta_ui $worst]]
+# The swaps leave the estimator a record of changed nets, which stops the
+# next buffer insertion (EST-0104). Their wires are unchanged, so the
+# parasitics are estimated and the SPEF read again.
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $build/eco.spef
+}
+
+# Ends still under the margin are left to the setup repair, which may
+# resize and buffer; those cells are then placed and routed again.
+set_case_analysis 0 [get_ports scan_en]
+set short [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 4.999]]
+unset_case_analysis [get_ports scan_en]
+if {$short > 0} {
+  puts "Touch-up: $short ends still under 5 ps after the swaps; setup repair follows"
+  repair_setup_functional -skip_buffer_removal -setup_margin 5
+}
+
+# Port registers whose clock arrives early
+# Sign-off holds every register on a port path within 5% of the period
+# (44.4 ps) of the mean clock arrival at each corner. A register whose clock
+# arrives more than 30 ps before the mean at some corner, as the SDC's
+# clock_arrival procedures measure it, gets a BUFx2 in front of its clock
+# pin, one buffer for such registers on each leaf net. The registers on
+# port paths are those that an input reaches, or that drive an output,
+# through buffers and inverters; scan_en and the clock aside, these were
+# 157 registers on run p16.
+proc is_register {inst} {
+  regexp {^(SDF|DFF)} [[$inst getMaster] getName]
+}
+proc is_repeater {inst} {
+  regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
+}
+proc port_registers {} {
+  set found [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getName] in {clk scan_en} || [$bterm getSigType] in {POWER GROUND}} continue
+    set pending [list [$bterm getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {$net eq "NULL"} continue
+      if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          if {[is_register $inst]} {
+            dict set found [$inst getName] 1
+          } elseif {[is_repeater $inst]} {
+            lappend pending [[$inst getFirstOutput] getNet]
+          }
+        }
+      } else {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[is_register $inst]} {
+          dict set found [$inst getName] 1
+        } elseif {[is_repeater $inst]} {
+          lappend pending [[$inst findITerm A] getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+proc delay_early_clocks {clock lead prefix} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set leaves [dict create]
+  set registers [port_registers]
+  foreach register $registers {
+    set pin [get_pins [string map {/ \\/} $register]/CLK]
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} { error "Touch-up: no clock arrival at $register/CLK" }
+    set early 0.0
+    dict for {corner time} [dict get $rising $name] {
+      set early [expr {max($early, [sta::time_sta_ui [expr {[dict get $means $corner] - $time}]])}]
+    }
+    if {$early <= $lead} continue
+    puts [format "Touch-up: %s/CLK %.1f ps before the mean clock arrival" $register $early]
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] [get_full_name $pin]
+  }
+  set inserted 0
+  dict for {net loads} $leaves {
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin [get_pins $load]] getAvgXY] found xi yi
+      set x [expr {$x + $xi / double([llength $loads])}]
+      set y [expr {$y + $yi / double([llength $loads])}]
+    }
+    set buffer ${prefix}_[incr inserted]
+    insert_buffer -buffer_cell [lindex [get_lib_cells BUFx2_ASAP7_75t_L] 0] \
+      -load_pins $loads -buffer_name $buffer -net_name ${buffer}_net \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+  puts "Touch-up: [llength $registers] port registers, $inserted clock buffers in front of early ones"
+}
+delay_early_clocks clk 30.0 port_clock
+
+# Slew on long wires, by flow/eco.tcl's patch_slew, read from that file so
+# that the two stages share one copy. This session reads the same slews as
+# sign-off, so the margin is 5 ps instead of the ECO stage's 40.
+set file [open flow/eco.tcl]
+set text [read $file]
+close $file
+if {![regexp {\nproc patch_slew \{.*?\n\}\n} $text definition]} { error "Touch-up: no patch_slew in flow/eco.tcl" }
+eval $definition
+patch_slew 320 5 touchup_slew
 
 # Output buffers at their pins
 # A Liberty view carries an output's port wire only as the pin's
@@ -52,13 +210,13 @@ foreach bterm [$block getBTerms] {
 puts "Touch-up: $moved_ports output buffers moved to their pins"
 
 # Hold with scan_en free, by the hold patch (flow/steps.tcl): 5 ps of
-# margin at every corner, each delay cell checked against setup at SS. No
-# setup repair runs here, so no cell is resized on a routed path.
+# margin at every corner, each delay cell checked against setup at SS.
 set left [repair_hold_by_patch touchup_hold 4]
 report_stage touchup_repaired
 
 set moved [legalize_changed]
 set nets [unroute_changed]
+puts "Touch-up: nets routed again: [lsort [lmap net $nets { $net getName }]]"
 puts [format "Touch-up: %d cells new or moved, %d nets to route again, %d hold ends left" $moved [llength $nets] $left]
 
 # Only the nets that lost their wires are routed again, globally on the
@@ -66,8 +224,44 @@ puts [format "Touch-up: %d cells new or moved, %d nets to route again, %d hold e
 # detail from their guides beside the wires that stay.
 route_global -end_incremental -congestion_report_file $build/reports/congestion_touchup.rpt -verbose
 global_connect
+
+# Detailed route of the changed nets
+# The router's first three iterations route only the nets without wires
+# and keep every other wire (its incremental mode); later ones rip up
+# whatever lies near a marker. Read back from the database, the routed
+# layout shows markers that sign-off's routing check does not (3,326 in
+# the first iteration of an earlier start of this stage on run p16; five on
+# the stock flow's gcd, whose route had ended with none), so the route stops
+# after those three iterations.
+# Even so, the router stops on DRT-1231 at some pins of nets that keep
+# their wires (on run p16 first the scan-enable pin of g_group[1]'s pass-2
+# lane 1 old_state[0][6], at every start). The net of each such pin then
+# loses its wires and is routed again from its guide, and the route starts
+# again. Pin access runs once ahead of the starts, and its result is kept
+# in the database for all of them.
 set_thread_count 8
-route_detailed_restarting $build/reports/touchup_drc.rpt
+pin_access
+set block [ord::get_db_block]
+for {set attempt 1} {1} {incr attempt} {
+  set route_log ""
+  if {![catch {tee -variable route_log [list detailed_route -no_pin_access -output_drc $build/reports/touchup_drc.rpt -droute_end_iter 2 -verbose 1]} message]} break
+  set pins [lsort -unique [regexp -all -inline -- {DRT-1231\] Pin \S+ does not have access point} $route_log]]
+  if {$attempt >= 15 || [llength $pins] == 0} { error $message }
+  set destroyed 0
+  foreach line $pins {
+    regexp {Pin (\S+) does not} $line -> pin
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ ""} $pin]] }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
+    set wire [[$iterm getNet] getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr destroyed
+    puts "Touch-up: no access to $pin at start $attempt; [[$iterm getNet] getName] is routed again"
+  }
+  if {$destroyed == 0} { error $message }
+}
+puts "Touch-up: detailed route ended at start $attempt"
 check_antennas -report_file $build/reports/touchup_antennas.rpt
 
 save_stage touchup
