@@ -1,9 +1,10 @@
 # Repair route on the touch-up stage's database
 # The touch-up stage stops its route after the router's incremental
-# iterations, which route only the nets without wires. On run p16 that left
-# 130 markers on the nets that it routed, shorts among them where a new
-# wire ran along an existing one on its track. Here the router's repair
-# iterations rip up and route again the nets at each marker.
+# iterations, which route only the nets without wires. On run p16 its
+# router counted 991 markers at that point, 130 of them on the nets that it
+# had routed; read back here, the same layout showed 16, which the repair
+# iterations took to none. They rip up and route again the nets at each
+# marker, on the whole layout.
 # The router stops on DRT-1231 at some pins of nets that it has not
 # touched, as in the touch-up stage (flow/touchup.tcl); the net of each such
 # pin loses its wires and is routed again from its guide, and the route

@@ -228,11 +228,11 @@ global_connect
 # Detailed route of the changed nets
 # The router's first three iterations route only the nets without wires
 # and keep every other wire (its incremental mode); later ones rip up
-# whatever lies near a marker. Read back from the database, the routed
-# layout shows markers that sign-off's routing check does not (3,326 in
-# the first iteration of an earlier start of this stage on run p16; five on
-# the stock flow's gcd, whose route had ended with none), so the route stops
-# after those three iterations.
+# whatever lies near a marker. In this stage's first start on run p16 the
+# router counted thousands of markers away from the changed nets (3,326 at
+# 10% of its first iteration), so the route stops after those three
+# iterations, and the repair iterations run in a session of their own
+# (flow/reroute.tcl).
 # Even so, the router stops on DRT-1231 at some pins of nets that keep
 # their wires (on run p16 first the scan-enable pin of g_group[1]'s pass-2
 # lane 1 old_state[0][6], at every start). The net of each such pin then

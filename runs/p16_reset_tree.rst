@@ -18,7 +18,55 @@ With assertions off, all eight targets of the window after the reset were wrong 
 
 On the new RTL these pass:
 
-=========================================================- Start 1 (commit 4c8d0d7) took off only the 94 nets. Its detailed route stopped on DRT-1231 in the first iteration at the SE pin of ``g_group[1].u_pass2.g_lane[1].u_lane.old_state[0][6]``, and after the restart at the SE pin of ``check_read_data[352]``; the end of the last session stopped it in its third attempt.
+============================================================== ==========================================================
+Check                                                          Result
+============================================================== ==========================================================
+``tests/run_bench.sh`` (64 lanes)                              10 of 10 runs; ``short_reset`` in about 7 s
+``make check-bench-128``                                       ``workload`` and ``short_reset``; interval 6,000, latency
+                                                               4,536, spread 0, mapper latency 4
+Decoder and front-end unit benches                             pass (both lane counts for the decoder)
+``scripts/reset_xsim``                                         control outputs known from cycle 32 of reset
+``signoff run --only lock,design,bench,coverage,mutants -j 4`` 5 passed in 13 min; bench 13 of 13 items, the same three
+                                                               mutant survivors as ``mutants_07f068c.rst``
+``python3 scripts/gen_stage_map.py --check``                   the stage map is the RTL's, 220 rows
+============================================================== ==========================================================
+
+Synthesis to global route
+-------------------------
+
+Synthesis gave 215,247 cells (203,913 logic cells, 40,679 flops) and 27,218.2 um2 of cell area, and ``flow/synth_timing.tcl`` a worst slack of +172.6 ps at ``held_bits[1]`` (run s6 of commit 1915937: +202.6 ps outside the lanes). The floorplan check passes (49.9% at the floorplan, 16 chains of 2,542 or 2,543 flops) and so does the fanout check (496 copies of 121 registers, ``p16_clones.txt``). Setup repair at the cloning stage ended at +2.2 ps from -83.5 ps (45 ends, placement estimates, ideal clock), and after the tree at +0.1 ps from -156.9 ps with ``scan_en`` at 0. The hold patch after the tree took 5,488 ends under its 10 ps margin to none in seven rounds, with 7,881 delay cells.
+
+At global route the first route had no overflow (13 min 18 s), setup repair with ``scan_en`` at 0 went from -72.2 ps on 2,374 ends to +42.0 ps against its 40 ps margin (1,321 resized, 74 buffers), and the hold patch left 16 ends between +0.7 and +10.0 ps, 15 of them pass-2 ``old_message_s2`` registers of group 5. The final resistance-aware route had no overflow either (13 min 45 s, 2,810,235 um). The stage's report then reads hold -3.2 ps (TNS -3.5 ps) on global-route parasitics, and a design area of 57,850 um2 (57%). Stage times: synthesis 4 min, floorplan to the tree 24 min, the repair stage 10 min, global route 66 min.
+
+The rtl check on the placed and cloning databases
+--------------------------------------------------
+
+``signoff run --only rtl`` was run on copies of the placed and the cloning stage's databases (19 min each, side by side):
+
+=================== =============================== ======================== ===========================
+Database            registers failing               macro inputs failing     no partner (RTL / netlist)
+=================== =============================== ======================== ===========================
+placed              532 of 41,036                   0                        6 / 12
+cloning             9,028 of 41,359                 1,596 of 2,286           134 / 345
+=================== =============================== ======================== ===========================
+
+The 532 on the placed database are 512 ``buffer_data`` slot bits, the four ``spill`` bits and four ``head`` bits of the write buffer and eight of rotator 0's pass-1 ``block_shift`` bits without a partner, and four ``hold_llr`` bits that differ; 16 reciprocal and square bits are left undecided and rest on the random runs. Run p7's placed database gave the same count, 532. They stand in ``signoff/pending`` as the design's own row ``ldpc_slice:rtl:registers``, and the macro inputs, which fail only once registers are cloned, as the tool row ``ldpc_slice:rtl:macros``. Both runs name those rows as open.
+
+Detailed routing and the ECO stage
+----------------------------------
+
+Detailed routing (``make route``, eight threads) took 76 minutes, with pin access 10 min 42 s. The first iteration left 72,577 violations (peak 24.5 GB), the next ones 13,091, 10,937, 461, 60, 12, 11 and 11, and the ninth none. The routed wire length is 2,373,334 um with 2,636,177 vias, and the antenna check finds no violation.
+
+The routed database was extracted in a session of its own by ``flow/extract_stage.tcl`` (2 min) and taken through the ECO stage, which now sources its steps from ``flow/eco_steps.tcl`` (commit 84f9739). Its port reference differed from sign-off's by 0.1 ps at most at any corner. Before its repairs it read a worst hold of -27.9 ps with ``scan_en`` free over the three corners, and setup repair with ``scan_en`` at 0 started from -87.5 ps on 22 ends (group 0's pass-2 ``posterior`` registers) and ended at +11.6 ps after resizing 16 cells. ``repair_design`` buffered 120 nets (71 buffers), and the slew patch 183 nets over 280 ps.
+The hold patch put 117 delay cells on the ends under its 5 ps margin in two rounds, with none left. The stage then legalized 388 new, resized or moved cells (largest move 35.4 um), routed 788 nets again globally with no overflow, and took the wires off all 235,413 signal nets for the detailed route from the guides.
+The detailed route from the guides left 72,388 violations after its first iteration and none after its eighth (2,364,401 um), with no restart on DRT-1231, and its antenna check finds no violation. The stage took 98 minutes (03:28 to 05:06 UTC), its stage report reads hold +5.0 ps (the hold patch's margin, on the parasitics before the detailed route), and the touch-up stage's opening report on the SPEF of the ECO stage's result reads a worst hold of -9.8 ps on one end, with ``scan_en`` free over the three corners.
+
+Touch-up stage
+--------------
+
+The touch-up stage of commit 4c8d0d7 first moves every output buffer onto its pin. On this database it moved 29 buffers, from 2.8 um (``scan_out[0]``) to 46.4 um (``tgt_mean[15]``). The hold patch then put 18 delay cells on the 19 ends under 5 ps, with none left, and the stage legalized 47 new or moved cells and routed their 94 nets again beside the wires that stay. It was started three times:
+
+- Start 1 (commit 4c8d0d7) took off only the 94 nets. Its detailed route stopped on DRT-1231 in the first iteration at the SE pin of ``g_group[1].u_pass2.g_lane[1].u_lane.old_state[0][6]``, and after the restart at the SE pin of ``check_read_data[352]``; the end of the last session stopped it in its third attempt.
 - Start 2 (commit 8c1a3ff) also took off the 193 scan-enable nets with a pin within 3 um of a guide of the 94 nets. It stopped at the same two pins, then at the SE pin of ``g_group[7].u_pass2.g_lane[0].u_lane.new_state[2][9]`` at 40% of the first iteration, and was stopped by hand at 07:33 UTC.
 - Start 3 (commit 173fe26) took off all 2,083 scan-enable nets (44,148 pins). The first iteration left 7,714 violations and the second 362, and the third stopped on DRT-1231 at the D pin of ``g_group[3].u_pass2.g_lane[5].u_lane.new_state[3][2]``; after the restart 9,699 and 2,342, and then the SI pin of ``g_group[2].u_pass2.g_lane[7].u_lane.old_state[3][3]``. It was stopped by hand at 09:12 UTC.
 
@@ -67,12 +115,57 @@ Check                     Verdict  Figures
 
 The stage-balance miss is new: run p15, with the same lane RTL (commit 1915937), read pass 2 s3 at 772.3 ps and all nine stages within 732.8 to 813.0 ps. The synthesis estimates of the rebalance (pass 1 s3 399.8 ps, pass 2 s3 348.5 ps, ``stage_rebalance_synthesis.rst``) are closer to this run's figures than to run p15's; why the two layouts differ by about 320 ps on the s3 stages has not been traced. The port-view miss is the one of run p15, on the same arcs: the output buffers were not moved, since that is done in the touch-up stage.
 
-Whole sign-off run
-------------------
+Whole sign-off run on the layout finished from the ECO stage
+------------------------------------------------------------
 
 ``signoff run signoff/ldpc_slice.toml --record -j 5`` on the same finished layout ran from 10:57 to 12:45 UTC and ended SIGNOFF FAIL: 24 checks passed, slack, clocks and electrical failed with the figures above, rtl was open on the two rows of ``signoff/pending`` (9,030 of 41,358 registers, 1,596 of 2,286 macro inputs), and frozen, antenna, rebuilt, levels, faults and record had nothing to judge. Among the passes: size (203,913 cells), bench 13 of 13, gatesim 20 of 20, equiv 6 of 6, mutants (the same three survivors), lvs 7 of 7, ir (VDD 1.64%, VSS 1.45%) and power (139.3 mW at TT). It wrote ``signoff.csv``.
+
+Touch-up stage, second version (commit a147752)
+-----------------------------------------------
+
+The touch-up stage was rewritten to mend, on the ECO stage's database and its SPEF, every miss that sign-off had read, and to change as few wires as possible.
+
+- Setup: every LVT cell on the worst path of each end under 10 ps at SS (``scan_en`` at 0) became its SLVT twin. The twins differ from the LVT cells only in the threshold implant (the kit's LEF views have the same size and pins), so no wire moves. One round swapped 119 cells on 19 ends, and the stage's setup then read +13.3 ps, so the setup repair that follows the swaps did not run.
+- Port-register skew: ``level_variance[64]`` and ``[89]``, 44.8 ps before the mean clock arrival, got one BUFx2 in front of their two clock pins.
+- Slew: the ECO stage's slew patch with a margin of 5 ps put three buffers on the three nets over 315 ps.
+- The 29 output buffers moved onto their pins and the hold patch put 18 delay cells on the 19 ends under 5 ps, as in the first version.
+
+The stage legalized 51 new or moved cells and took the wires off 102 nets. The swaps left the estimator a record of changed nets, which stopped the next buffer insertion (EST-0104, at the first try of this version); the stage now estimates the parasitics and reads the SPEF again after the swaps.
+
+Routing those nets alone took four more tries. With the guides of every other net deleted, so that the router would see only the changed nets, it still stopped on DRT-1231 at the scan-enable pin of ``g_group[1].u_pass2.g_lane[1].u_lane.old_state[0][6]``, whose net it had not touched, and the restart could not route that net again without a guide. On the stock flow's ``gcd`` the same deletion left four markers on an untouched clock net that the router could not mend, and ``check_drc`` on that design's routed database, whose route had ended with none, counted five. The version that ran keeps all guides, runs ``pin_access`` once (16 min), and then starts ``detailed_route -no_pin_access`` with three iterations, the router's incremental ones, taking off the wires of each net at whose pin it stops. It stopped at the scan-enable pins of ``old_state[0][6]``, ``check_read_data[352]`` and ``g_group[7].u_pass2.g_lane[0].u_lane.new_state[2][9]`` (a few minutes each) and ended at the fourth start, 23 minutes, with 991 markers, 130 of them on the nets that it had routed. The stage took 68 minutes (17:23 to 18:31 UTC).
+
+Repair route stage
+------------------
+
+A new stage, ``flow/reroute.tcl``, runs the router's repair iterations on the touch-up database (``pin_access``, then ``detailed_route -no_pin_access`` with ten iterations and the same restarts). Read back there, the layout showed 16 markers (shorts, spacing and end-of-line rules on M2, M3 and V5). The three incremental iterations left 16, the fourth 2 and the sixth none, in 22 minutes at the first start; the stage took 39 minutes. Finishing now starts from this stage (``make handoff``, 15 minutes).
+
+Sign-off on the touch-up database, before the repair route
+----------------------------------------------------------
+
+The touch-up database was finished on its own and judged with ``signoff run --only slack,electrical,clocks -j 1`` on a copy of its final files (``-D flow=FOLDER``). Slack passed 36 of 36 items: setup +13.1 ps at SS, +178.7 at TT and +230.0 at FF; hold +11.0, +3.1 and +2.3 ps, the last on ``scan_in[9]`` to the SI pin of ``old_state[2][6]`` of group 5, the end that the hold patch took. Electrical passed 13 of 13, worst slew 303.5 ps at SS. Its routing was not checked, since the repair route changes it.
+
+Final layout: own checks and whole sign-off run
+-----------------------------------------------
+
+Own checks on the final database (``make -k check-vt-mix check-stage-balance check-scan check-views report-clock-tree``):
+
+========================= ======== ======================================================================================
+Check                     Verdict  Figures
+========================= ======== ======================================================================================
+``check_stage_balance``   FAIL     the same figures as on the layout finished from the ECO stage: mapper s1 761.1 ps,
+                                   pass 1 s3 453.6 ps and pass 2 s3 455.3 ps below the 583.5 ps floor
+``check_vt_mix``          PASS     SLVT 0.69% of 234,130 cells
+``scan_shift_sim``        PASS     16 chains, 41,175 scan flops shifted intact
+``check_pins``            PASS     136 pins, 356 shapes
+``check_port_views``      PASS     798 arcs at the three corners within 5 ps of the database's port slacks
+``report_clock_tree``     report   on the tree stage's database (placement estimates): skew 90.5 ps at SS, 71.0 ps at TT
+========================= ======== ======================================================================================
+
+The port views now agree with the layout, since the output buffers sit on their pins. Stage 3 of each pass holds only the 7-bit subtraction since commit 1915937, and its figures here are close to that RTL's synthesis estimates (399.8 and 348.5 ps); run p15's longer s3 paths (772.3 ps for pass 2) cannot be read again, since its database is gone. The miss stands in ``signoff/pending``.
+
+``signoff run signoff/ldpc_slice.toml --record -j 5`` on the final layout started at 19:42 UTC. By 21:10 it had passed lock, design, size, bench, structure, coverage, grid, equiv, gatesim, power, mutants (the same three survivors), crossings, lvs, macros, drc, placement, ir, electrical (worst slew 303.5 ps), parasitics, slack (setup +13.1 ps at SS, hold +2.3 ps at FF, the same figures as on the touch-up database) and corners, with rtl open on its two pending rows as before (the tool row was tried again and fails the same 1,596 macro inputs).
 
 Not run
 -------
 
-The touch-up stage has no finished result on run p16, so its hold patch and output-buffer moves are not in the layout. The own clock-tree report (``make report-clock-tree``) was not run on this layout.
+The routing check on the touch-up database before the repair route was not run. The own clock-tree report reads the tree stage's database, not the final one.

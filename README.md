@@ -2,11 +2,11 @@
 
 `ldpc_slice` is one downstream LDPC decoder slice of a 50G-PON ONU receiver, implemented as a flat ASAP7 block at 1.125 GHz (888 ps) with ten SRAM macros. It maps FFE samples to 4-bit channel LLRs with a context-dependent quadratic, decodes each 17,280-bit codeword of the LDPC(17280, 14592) code with four iterations of layered offset min-sum on 64 check-node lanes, and sends the information bits out at a fixed latency. An estimator refits the mapper coefficients from the decoded traffic and sends level targets back to the FFE.
 
-The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The current RTL is that of commit bea4291 and after, the reset change described under "Outline and RTL freeze"; the bench, coverage, mutants, the 128-lane runs and the four-state reset simulation pass on it. Its layout is run p16 (`runs/p16_reset_tree.rst`), built with `make` from synthesis through detailed routing and the ECO stage. Its touch-up stage did not finish: at three starts the incremental detailed route stopped on DRT-1231 at pins of registers that the stage had not touched, and the cause is not found. The layout was therefore finished from the ECO stage (`make handoff FINISH_FROM=eco`), without the touch-up's hold patch and output-buffer moves. On it sign-off's routing and drc checks pass, and slack, electrical and clocks fail: setup -57.0 ps at SS on 14 ends, hold -9.3 ps at FF on one scan-input end, four pins over the slew limit, and a port-register skew 0.4 ps over its limit. The own checks of stage balance and of the port views fail too; Vt mix, scan shift, pins, floorplan, fanout and reset pass. A whole sign-off run on this layout ended SIGNOFF FAIL on those three checks, with rtl open ("Whole sign-off run" below). The layout figures that name run p15 are from the RTL of commit 1915937, before the reset change, whose touch-up result passed slack, electrical, clocks and drc.
+The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The current RTL is that of commit bea4291 and after, the reset change described under "Outline and RTL freeze"; the bench, coverage, mutants, the 128-lane runs and the four-state reset simulation pass on it. Its layout is run p16 (`runs/p16_reset_tree.rst`), built with `make` from synthesis through detailed routing, the ECO stage, the touch-up stage and the repair route. The touch-up stage mends setup by swapping 119 cells on the failing paths to their SLVT twins, delays the two early port registers' clock, buffers the slew misses, moves the output buffers onto their pins and patches hold, and routes only the nets that it changes; the repair route then clears the router's markers. On the touch-up database sign-off's slack, electrical and clocks checks passed (setup +13.1 ps at SS, hold +2.3 ps at FF). A whole sign-off run on the final layout is described under "Whole sign-off run". Of the own checks, stage balance fails (the s3 stages of both passes are short against mapper s1) and is listed in `signoff/pending`; the port views, Vt mix, scan shift, pins, floorplan, fanout and reset pass.
 
-![Layout of run p16, finished from the ECO stage](runs/layout_p16_final.png)
+![Layout of run p16](runs/layout_p16_final.png)
 
-Run p16, finished from the ECO stage: the posterior SRAMs in mirrored pairs along the north edge with the rotators in their channels, the check-state SRAMs on the east edge, the decoded-bit and histogram SRAMs in the south corners, the eight lane groups in columns under the posterior row, registers in red, and the monitor keep-out at 40% of the width and a third of the height. Wires and fill are not drawn.
+Run p16 after the repair route: the posterior SRAMs in mirrored pairs along the north edge with the rotators in their channels, the check-state SRAMs on the east edge, the decoded-bit and histogram SRAMs in the south corners, the eight lane groups in columns under the posterior row, registers in red, and the monitor keep-out at 40% of the width and a third of the height. Wires and fill are not drawn.
 
 ## Targets and measured results
 
@@ -16,14 +16,14 @@ Run p16, finished from the ECO stage: the posterior SRAMs in mirrored pairs alon
 | Codeword latency (last beat to first byte) | at most 6,200 cycles, identical | 5,610, spread 0 | signoff bench, run `workload`, commit af84bc7 |
 | Mapper latency (port to write buffer) | at most 9 cycles | 4 | latency monitor in the RTL, signoff bench, commit af84bc7 |
 | Sustained run at 128 lanes | 6,000 interval, fixed latency | 6,000, latency 4,536, spread 0; the run `short_reset` passes too | `make check-bench-128` (`tests/run_bench_128.sh`), commit af84bc7 |
-| Clock, setup at SS with OCV | 888 ps, slack 0 or more | run p16 (RTL bea4291, finished from the ECO stage): **-57.0 ps at SS** on 14 ends in func (TNS -0.354 ns), from rotator 3's pass-2 `coarse_s1[65]` to group 0's pass-2 `posterior[251]`; TT and FF met. Run p15 (RTL 1915937, touch-up stage): +8.1 ps at SS, +183.3 at TT, +264.2 at FF, both modes met. Run p14: -27.4 ps, 4 ends. Run p12 as routed: -60.7 ps, 36 ends. Run p5: -290.9 ps | `signoff run --only slack` on run p16 (`runs/p16_reset_tree.rst`) and on run p15 after the touch-up stage of commit cdfb466 (`runs/p15_eco_touchup.rst`); runs p14, p12 and p5 |
-| Hold at FF | slack 0 or more | run p16: **-9.3 ps at FF** (-9.5 at TT, -8.6 at SS) in both modes on one end, `scan_in[9]` to the SI pin of group 5's pass-2 `old_state[2][6]`, the end that the touch-up stage patches. Run p15 (touch-up stage): +4.7 ps at FF, +10.0 ps at SS, +11.3 ps at TT. Run p14: -5.5 ps at FF; run p12 as routed: -17.0 ps at FF | `signoff run --only slack` on run p16 and on run p15 after the touch-up stage; runs p14 and p12 |
-| Slew (sign-off electrical) | 320 ps at every pin | run p16: **four pins over** at every corner in both modes, worst `_361431_/A` at 482.0 ps at SS, two of them `scan_en_tree_2` buffers (378.4 and 367.7 ps). Run p15 (touch-up stage): passes, worst 306.2 ps at SS. Run p12 as routed: 225 pins over at SS | `signoff run --only electrical` on run p16 and on run p15 after the touch-up stage; run p12 |
-| Scan shift through every chain | every chain shifts | run p16: 16 chains, 41,175 scan flops shifted intact (run p15: 41,174) | `scripts/scan_shift_sim` (Verilator) on the final netlist of run p16 (`make check-scan FINISH_FROM=eco`) and of run p15 |
+| Clock, setup at SS with OCV | 888 ps, slack 0 or more | run p16 after the repair route: +13.1 ps at SS in func (from rotator 3's pass-2 `g_low[19].copy[3]` to group 0's pass-2 `posterior[205]`), +178.7 at TT, +230.0 at FF; shift met by over 3.5 ns. The same layout finished from the ECO stage, before the touch-up: -57.0 ps at SS on 14 ends. Run p15 (RTL 1915937): +8.1 ps. Run p5: -290.9 ps | whole `signoff run` on run p16 (`runs/p16_reset_tree.rst`); run p15 (`runs/p15_eco_touchup.rst`) and run p5 |
+| Hold at FF | slack 0 or more | run p16 after the repair route: +2.3 ps at FF, +3.1 at TT, +11.0 at SS in both modes, worst on `scan_in[9]` to the SI pin of group 5's pass-2 `old_state[2][6]`, which the hold patch took from -9.3 ps. Run p15: +4.7 ps at FF | whole `signoff run` on run p16; run p15 |
+| Slew (sign-off electrical) | 320 ps at every pin | run p16 after the repair route: passes at every corner in both modes, worst 303.5 ps at SS (`place35475/A`). Finished from the ECO stage: four pins over, worst 482.0 ps. Run p15: passes, worst 306.2 ps | whole `signoff run` on run p16; run p15 |
+| Scan shift through every chain | every chain shifts | run p16 after the repair route: 16 chains, 41,175 scan flops shifted intact (run p15: 41,174) | `scripts/scan_shift_sim` (Verilator) on the final netlist of run p16 (`make check-scan`) and of run p15 |
 | Clock tree | sign-off's clocks check: clock-pin slew 60 ps at TT, port registers within 5% of the mean | run p16: **fails** on port-register skew at SS, 44.8 ps against 44.4 ps, two of 157 port registers over (`level_variance[89]` at 494.7 ps, mean 539.5 ps); the other 9 items pass. Run p15 (touch-up stage): passes, 10 of 10 (port-register skew at most 32.7 ps against 44.4 ps); its own report with the final SPEF read registers 469.5 to 544.5 ps at SS. The own report `scripts/report_clock_tree` was not run on run p16 | `signoff run --only clocks` on run p16 and on run p15; `scripts/report_clock_tree` on run p15 |
-| Stage balance after routing | within 20% | run p16: **fails**, pass 1 s3 (453.6 ps) and pass 2 s3 (455.3 ps) more than 20% of the period below mapper s1 (761.1 ps). Run p15, the same lane RTL (commit 1915937): passes, nine stages between 732.8 and 813.0 ps; the difference between the two layouts is not traced | `scripts/check_stage_balance` with the final SPEF on run p16 and on run p15 |
+| Stage balance after routing | within 20% | run p16 after the repair route: **fails**, pass 1 s3 (453.6 ps) and pass 2 s3 (455.3 ps) more than 20% of the period below mapper s1 (761.1 ps), as on the layout finished from the ECO stage. Since commit 1915937 stage 3 holds only the subtraction, and these figures are near that RTL's synthesis estimates; run p15 read 772.3 ps for pass 2 s3, and its database is gone, so the difference is not traced (`signoff/pending`) | `scripts/check_stage_balance` with the final SPEF on run p16 and on run p15 |
 | Fanout after placement | at most 24 loads | run p16: 41,175 registers within 24, 496 clones, each with its original, the original's loads before cloning, its own loads after and the placed slack that called for it (run p15: 41,174 and 494) | `scripts/check_fanout` on run p16's cloning database (`runs/p16_clones.txt`) and on run p15's (`runs/p15_clones.txt`) |
-| SLVT share | at most 25% of cells | 0.64% of 234,108 cells on run p16 (run p15 after the touch-up stage: 0.28% of 233,279) | `scripts/check_vt_mix` on run p16 and on run p15 |
+| SLVT share | at most 25% of cells | 0.69% of 234,130 cells on run p16 after the repair route, with the touch-up's 119 swaps (run p15 after the touch-up stage: 0.28% of 233,279) | `scripts/check_vt_mix` on run p16 and on run p15 |
 | Static IR drop | at most 3% per rail | run p16: VDD 1.64% (11.5 mV), VSS 1.45% (10.1 mV), the ir check passes. Run p15 (touch-up stage): VDD 1.81%, VSS 1.68%; run p8: VDD 2.23%, VSS 1.85%; run p5 (old grid): 1.91% and 1.88%. Fed at the 481 points where the chip's M8 straps cross the M7 pins, SRAMs at the specification's power, so an estimate | whole `signoff run` on run p16; `signoff run --only ir` on run p15 (`runs/p15_eco_touchup.rst`) and on run p8 as routed (`runs/p8_grid.rst`); run p5 |
 | Floorplan | 3:2 at 50%, keep-out, pin sides, orientations, chains, layers | 396.90 x 264.60 um (fixed) at 49.9%, all met; 16 chains of 2,542 or 2,543 flops hold all 40,679 scan flops | `scripts/check_floorplan` on run p16 |
 | Routing (sign-off routing check) | no open, short or rule violation, nothing above M7 | run p16: passes, 5 of 5 items (35 min), 2,364,400 um of signal wire. Run p5: passes | `signoff run --only routing` on run p16; run p5 |
@@ -36,6 +36,10 @@ Run p16, finished from the ECO stage: the posterior SRAMs in mirrored pairs alon
 | Gate-level checks of sign-off | equiv, gatesim, lvs pass | run p16 (whole run, finished from the ECO stage): equiv 6 of 6, gatesim 20 of 20, lvs 7 of 7 (metal and vias traced to the cells' pins; the kit has no device deck), grid 7 of 7, structure 6 of 6, placement 4 of 4. Run p15 after the touch-up stage: the same classes passed | whole `signoff run` on run p16 ("Whole sign-off run"); `signoff run --only equiv,gatesim,lvs,grid,structure` on run p15 |
 
 ## Whole sign-off run
+
+`signoff run signoff/ldpc_slice.toml --record -j 5` on run p16 after the repair route (built by `make handoff` at commit a147752, `runs/p16_reset_tree.rst`) started at 19:42 UTC. By 21:10 these had passed: lock, design, size, bench 13 of 13, structure, coverage, grid, equiv 6 of 6, gatesim 20 of 20, power, mutants (the same three survivors), crossings, lvs 7 of 7, macros, drc, placement, ir, electrical 13 of 13, parasitics, slack 36 of 36 and corners; rtl was open on the two rows of `signoff/pending` (9,030 of 41,358 registers and 1,596 of 2,286 macro inputs, as before). The clocks and routing checks and the verdict are given below once the run has ended.
+
+### Whole sign-off run on the layout finished from the ECO stage
 
 `signoff run signoff/ldpc_slice.toml --record -j 5` on run p16 finished from the ECO stage (built by `make handoff FINISH_FROM=eco` at commit a785914, `runs/p16_reset_tree.rst`) ran from 10:57 to 12:45 UTC (1 h 49 min, the routing check the last to end) and ended **SIGNOFF FAIL**: 24 passed; failed slack, clocks, electrical; open rtl; not applicable frozen, antenna, rebuilt, levels, faults, record. It wrote `runs/signoff.csv` (power 139.3 mW, setup -57.0 ps, hold -9.5 ps, cell area 33,881 um2).
 
@@ -70,13 +74,13 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 |---|---|
 | `make ci` | the test command: model tests and the project's own check tests (CI runs it through `.ci/run`) |
 | `bash tests/run_bench.sh` | the top-level bench, all runs, in Verilator, with the SRAM enable checker bound into the slice |
-| `make synth`, `make floorplan`, `make place`, `make tree`, `make cts`, `make groute`, `make route`, `make eco`, `make touchup`, `make finish` | the flow, one checkpoint database a stage under `build/flow/`, eight threads; the ECO stage routes every signal net again from its guides, and the touch-up stage after it runs the hold patch and routes only the nets that it changes |
+| `make synth`, `make floorplan`, `make place`, `make tree`, `make cts`, `make groute`, `make route`, `make eco`, `make touchup`, `make reroute`, `make finish` | the flow, one checkpoint database a stage under `build/flow/`, eight threads; the ECO stage routes every signal net again from its guides, the touch-up stage after it mends what is left and routes only the nets that it changes, and the repair route runs the router's repair iterations on its result |
 | `make report-clock-tree`, `make check-fanout`, `make check-floorplan` | the project's own reports and checks on the flow's databases |
-| `make handoff`, `make check-views` | the hand-off views with their manifest, and the checks of the LEF against the GDS and netlist and of the Liberty views against the database's port slacks; with `FINISH_FROM=eco` (or `route`) the final database is made from that stage, and every later `make` that needs it, the own checks included, must be given the same setting, or it builds the touch-up stage first |
+| `make handoff`, `make check-views` | the hand-off views with their manifest, and the checks of the LEF against the GDS and netlist and of the Liberty views against the database's port slacks; with `FINISH_FROM=eco` (or `route`) the final database is made from that stage, and every later `make` that needs it, the own checks included, must be given the same setting, or it builds the touch-up and repair-route stages first |
 | `make check-stage-balance`, `make stage-map` | stage balance of the routed block from the register map, and the map regenerated from the RTL |
 | `make signoff` | the whole sign-off run and the project's own checks |
 
-From a clean checkout, `make finish ECO=0` took 3 h 33 min on run p11 with eight threads, with two trial global routes beside it: synthesis 4 min, floorplan to the tree 21 min, the repair stage 17 min, global route 85 min, detailed route 72 min and finishing 14 min. The ECO stage took 1 h 34 min and 1 h 40 min on runs p13 and p14, beside other runs (its detailed route from the guides 1 h 05 min and 1 h 09 min, peak 31.6 GB), and 1 h 11 min on run p15 after a 2 min extraction; on run p15 the extraction of its result took 2 min, the touch-up stage 39 min (peak 30.1 GB) and finishing with its three views 13 min, and a whole sign-off run took 4 h 26 min on run p5 and 1 h 49 min on run p16 (`-j 5`, its routing check the last to end), so `make signoff` is best run in two parts, `make finish` and then `make signoff`, which starts from the finished layout. Run p16, from an empty build folder with nothing else on the machine but short checks, took 4 min for synthesis, 24 min from the floorplan to the tree, 10 min for the repair stage, 66 min for global route, 76 min for detailed route, 2 min for extraction and 98 min for the ECO stage (router peak 30.2 GB).
+From a clean checkout, `make finish ECO=0` took 3 h 33 min on run p11 with eight threads, with two trial global routes beside it: synthesis 4 min, floorplan to the tree 21 min, the repair stage 17 min, global route 85 min, detailed route 72 min and finishing 14 min. The ECO stage took 1 h 34 min and 1 h 40 min on runs p13 and p14, beside other runs (its detailed route from the guides 1 h 05 min and 1 h 09 min, peak 31.6 GB), and 1 h 11 min on run p15 after a 2 min extraction; on run p15 the extraction of its result took 2 min, the touch-up stage 39 min (peak 30.1 GB) and finishing with its three views 13 min, and a whole sign-off run took 4 h 26 min on run p5 and 1 h 49 min on run p16 (`-j 5`, its routing check the last to end), so `make signoff` is best run in two parts, `make finish` and then `make signoff`, which starts from the finished layout. Run p16, from an empty build folder with nothing else on the machine but short checks, took 4 min for synthesis, 24 min from the floorplan to the tree, 10 min for the repair stage, 66 min for global route, 76 min for detailed route, 2 min for extraction and 98 min for the ECO stage (router peak 30.2 GB). Its touch-up stage took 68 min (pin access 16 min, four starts of the router, peak 31.7 GB), the repair route 39 min and finishing 15 min.
 
 ## Layout of the repository
 
