@@ -163,7 +163,7 @@ Check                     Verdict  Figures
 
 The port views now agree with the layout, since the output buffers sit on their pins. Stage 3 of each pass holds only the 7-bit subtraction since commit 1915937, and its figures here are close to that RTL's synthesis estimates (399.8 and 348.5 ps); run p15's longer s3 paths (772.3 ps for pass 2) cannot be read again, since its database is gone. The miss stands in ``signoff/pending``.
 
-``signoff run signoff/ldpc_slice.toml --record -j 5`` on the final layout started at 19:42 UTC. By 21:10 it had passed lock, design, size, bench, structure, coverage, grid, equiv, gatesim, power, mutants (the same three survivors), crossings, lvs, macros, drc, placement, ir, electrical (worst slew 303.5 ps), parasitics, slack (setup +13.1 ps at SS, hold +2.3 ps at FF, the same figures as on the touch-up database) and corners, with rtl open on its two pending rows as before (the tool row was tried again and fails the same 1,596 macro inputs).
+``signoff run signoff/ldpc_slice.toml --record -j 5`` on the final layout ran from 19:42 to 21:38 UTC and ended SIGNOFF OPEN: 27 checks passed, rtl was open on its two pending rows as before (9,030 of 41,358 registers and 1,596 of 2,286 macro inputs; the tool row was tried again on sign-off 1.6d and fails the same way), and nothing failed. Slack passed 36 of 36 items (setup +13.1 ps at SS, +178.7 at TT, +230.0 at FF; hold +11.0, +3.1 and +2.3 ps, the same figures as on the touch-up database), electrical 13 of 13 (worst slew 303.5 ps), clocks 10 of 10 (port-register skew at most 28.5 ps at SS), routing 5 of 5 (2,364,193 um, 0 of 236,344 nets open), drc 3 of 3, lvs 7 of 7, equiv 6 of 6, gatesim 20 of 20, ir (VDD 1.64%, VSS 1.45%) and power (139.3 mW at TT). It renewed ``signoff.csv``.
 
 Not run
 -------

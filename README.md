@@ -2,7 +2,7 @@
 
 `ldpc_slice` is one downstream LDPC decoder slice of a 50G-PON ONU receiver, implemented as a flat ASAP7 block at 1.125 GHz (888 ps) with ten SRAM macros. It maps FFE samples to 4-bit channel LLRs with a context-dependent quadratic, decodes each 17,280-bit codeword of the LDPC(17280, 14592) code with four iterations of layered offset min-sum on 64 check-node lanes, and sends the information bits out at a fixed latency. An estimator refits the mapper coefficients from the decoded traffic and sends level targets back to the FFE.
 
-The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The current RTL is that of commit bea4291 and after, the reset change described under "Outline and RTL freeze"; the bench, coverage, mutants, the 128-lane runs and the four-state reset simulation pass on it. Its layout is run p16 (`runs/p16_reset_tree.rst`), built with `make` from synthesis through detailed routing, the ECO stage, the touch-up stage and the repair route. The touch-up stage mends setup by swapping 119 cells on the failing paths to their SLVT twins, delays the two early port registers' clock, buffers the slew misses, moves the output buffers onto their pins and patches hold, and routes only the nets that it changes; the repair route then clears the router's markers. On the touch-up database sign-off's slack, electrical and clocks checks passed (setup +13.1 ps at SS, hold +2.3 ps at FF). A whole sign-off run on the final layout is described under "Whole sign-off run". Of the own checks, stage balance fails (the s3 stages of both passes are short against mapper s1) and is listed in `signoff/pending`; the port views, Vt mix, scan shift, pins, floorplan, fanout and reset pass.
+The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The current RTL is that of commit bea4291 and after, the reset change described under "Outline and RTL freeze"; the bench, coverage, mutants, the 128-lane runs and the four-state reset simulation pass on it. Its layout is run p16 (`runs/p16_reset_tree.rst`), built with `make` from synthesis through detailed routing, the ECO stage, the touch-up stage and the repair route. The touch-up stage mends setup by swapping 119 cells on the failing paths to their SLVT twins, delays the two early port registers' clock, buffers the slew misses, moves the output buffers onto their pins and patches hold, and routes only the nets that it changes; the repair route then clears the router's markers. A whole sign-off run on the final layout ended SIGNOFF OPEN: 27 checks passed, slack, electrical, clocks, routing and drc among them, and only rtl is open, on its two rows of `signoff/pending` ("Whole sign-off run"). Of the own checks, stage balance fails (the s3 stages of both passes are short against mapper s1) and is listed in `signoff/pending`; the port views, Vt mix, scan shift and pins pass on the final layout, and floorplan, fanout and reset on the stage databases and RTL that they read.
 
 ![Layout of run p16](runs/layout_p16_final.png)
 
@@ -20,24 +20,30 @@ Run p16 after the repair route: the posterior SRAMs in mirrored pairs along the 
 | Hold at FF | slack 0 or more | run p16 after the repair route: +2.3 ps at FF, +3.1 at TT, +11.0 at SS in both modes, worst on `scan_in[9]` to the SI pin of group 5's pass-2 `old_state[2][6]`, which the hold patch took from -9.3 ps. Run p15: +4.7 ps at FF | whole `signoff run` on run p16; run p15 |
 | Slew (sign-off electrical) | 320 ps at every pin | run p16 after the repair route: passes at every corner in both modes, worst 303.5 ps at SS (`place35475/A`). Finished from the ECO stage: four pins over, worst 482.0 ps. Run p15: passes, worst 306.2 ps | whole `signoff run` on run p16; run p15 |
 | Scan shift through every chain | every chain shifts | run p16 after the repair route: 16 chains, 41,175 scan flops shifted intact (run p15: 41,174) | `scripts/scan_shift_sim` (Verilator) on the final netlist of run p16 (`make check-scan`) and of run p15 |
-| Clock tree | sign-off's clocks check: clock-pin slew 60 ps at TT, port registers within 5% of the mean | run p16: **fails** on port-register skew at SS, 44.8 ps against 44.4 ps, two of 157 port registers over (`level_variance[89]` at 494.7 ps, mean 539.5 ps); the other 9 items pass. Run p15 (touch-up stage): passes, 10 of 10 (port-register skew at most 32.7 ps against 44.4 ps); its own report with the final SPEF read registers 469.5 to 544.5 ps at SS. The own report `scripts/report_clock_tree` was not run on run p16 | `signoff run --only clocks` on run p16 and on run p15; `scripts/report_clock_tree` on run p15 |
+| Clock tree | sign-off's clocks check: clock-pin slew 60 ps at TT, port registers within 5% of the mean | run p16 after the repair route: passes, 10 of 10; port-register skew at most 28.5 ps at SS against 44.4 ps, clock-pin slew at most 35.6 ps at TT. Finished from the ECO stage it failed at 44.8 ps (`level_variance[89]` and `[64]`, which the touch-up now clocks through a buffer). The own report `scripts/report_clock_tree` on the tree stage's database (placement estimates) reads a register skew of 90.5 ps at SS | whole `signoff run` on run p16; `make report-clock-tree` |
 | Stage balance after routing | within 20% | run p16 after the repair route: **fails**, pass 1 s3 (453.6 ps) and pass 2 s3 (455.3 ps) more than 20% of the period below mapper s1 (761.1 ps), as on the layout finished from the ECO stage. Since commit 1915937 stage 3 holds only the subtraction, and these figures are near that RTL's synthesis estimates; run p15 read 772.3 ps for pass 2 s3, and its database is gone, so the difference is not traced (`signoff/pending`) | `scripts/check_stage_balance` with the final SPEF on run p16 and on run p15 |
 | Fanout after placement | at most 24 loads | run p16: 41,175 registers within 24, 496 clones, each with its original, the original's loads before cloning, its own loads after and the placed slack that called for it (run p15: 41,174 and 494) | `scripts/check_fanout` on run p16's cloning database (`runs/p16_clones.txt`) and on run p15's (`runs/p15_clones.txt`) |
 | SLVT share | at most 25% of cells | 0.69% of 234,130 cells on run p16 after the repair route, with the touch-up's 119 swaps (run p15 after the touch-up stage: 0.28% of 233,279) | `scripts/check_vt_mix` on run p16 and on run p15 |
-| Static IR drop | at most 3% per rail | run p16: VDD 1.64% (11.5 mV), VSS 1.45% (10.1 mV), the ir check passes. Run p15 (touch-up stage): VDD 1.81%, VSS 1.68%; run p8: VDD 2.23%, VSS 1.85%; run p5 (old grid): 1.91% and 1.88%. Fed at the 481 points where the chip's M8 straps cross the M7 pins, SRAMs at the specification's power, so an estimate | whole `signoff run` on run p16; `signoff run --only ir` on run p15 (`runs/p15_eco_touchup.rst`) and on run p8 as routed (`runs/p8_grid.rst`); run p5 |
+| Static IR drop | at most 3% per rail | run p16 after the repair route: VDD 1.64% (11.5 mV), VSS 1.45% (10.1 mV). Run p8: VDD 2.23%, VSS 1.85%. Fed at the 481 points where the chip's M8 straps cross the M7 pins, SRAMs at the specification's power, so an estimate | whole `signoff run` on run p16; run p8 (`runs/p8_grid.rst`) |
 | Floorplan | 3:2 at 50%, keep-out, pin sides, orientations, chains, layers | 396.90 x 264.60 um (fixed) at 49.9%, all met; 16 chains of 2,542 or 2,543 flops hold all 40,679 scan flops | `scripts/check_floorplan` on run p16 |
-| Routing (sign-off routing check) | no open, short or rule violation, nothing above M7 | run p16: passes, 5 of 5 items (35 min), 2,364,400 um of signal wire. Run p5: passes | `signoff run --only routing` on run p16; run p5 |
-| DRC (sign-off deck) | no marker in a judged rule | run p16: passes (216 of 1,080 windows, 55 min at `-j 2`). Run p15 after the touch-up stage: passes. Run p8 as routed: 17 markers; run p5: 259 V1.S.3 markers | `signoff run --only drc` on run p16 and on run p15; runs p8 and p5 |
+| Routing (sign-off routing check) | no open, short or rule violation, nothing above M7 | run p16 after the repair route: passes, 5 of 5 items, 2,364,193 um of signal wire, 0 of 236,344 nets open. Run p5: passes | whole `signoff run` on run p16; run p5 |
+| DRC (sign-off deck) | no marker in a judged rule | run p16 after the repair route: passes (216 of 1,080 windows). Run p8 as routed: 17 markers; run p5: 259 V1.S.3 markers | whole `signoff run` on run p16; runs p8 and p5 |
 | Final netlist against the RTL (sign-off rtl check) | every register and macro input matches | run p16: on the placed database 532 of 41,036 registers fail and no macro input, and on the cloning stage's database 9,028 of 41,359 registers and 1,596 of 2,286 macro inputs. The 532 are the design's (write-buffer slot bits behind registers that synthesis re-encodes, the re-encoded bits themselves, rotator 0's pass-1 `block_shift` bits and four `hold_llr` bits) and stand as the open row `ldpc_slice:rtl:registers`; the part that cloning adds is a fault of the check, which loses cloned registers' partners (the tool row `ldpc_slice:rtl:macros`, with equiv on the final netlist and the rtl check on the placed database standing in). Run p15 after the ECO stage: 9,024 of 41,354 registers and the same 1,596 macro inputs | `signoff run --only rtl` on run p16's placed and cloning databases (19 min each), on run p15 after the ECO stage (22 min), on run p7's stage databases (`runs/p7_rebuild.rst`) |
 | Planned size (`cells` in the limits) | 428,000 cells planned; sign-off's size check allows 1.5 times that in the synthesized netlist, buffers and ties aside | 203,913 counted by the check on run p16's netlist (commit bea4291; 204,230 on the netlist of 1915937) | whole `signoff run` on run p16; `signoff run --only size` on run p15 |
-| Function checks of sign-off | lock, design, bench, coverage, mutants | all pass in the whole run on run p16 (commit a785914, the same RTL) and on commit af84bc7 (bench 13 of 13 items with the ten runs, `short_reset` among them); mutants with the same three survivors as before (`runs/mutants_07f068c.rst`), coverage passes | whole `signoff run` on run p16; `signoff run --only lock,design,bench,coverage,mutants` on commit af84bc7 (13 min at `-j 4`); whole sign-off run on commit 07f068c (run p5), and the same `--only` checks on the RTL of 37f33b4 and of 1915937 |
+| Function checks of sign-off | lock, design, bench, coverage, mutants | all pass in the whole run on run p16 after the repair route (bench 13 of 13 items with the ten runs, `short_reset` among them; mutants with the same three survivors as `runs/mutants_07f068c.rst`) | whole `signoff run` on run p16 |
 | Reset, four-state | no control output unknown after reset | known from cycle 32 of reset on | `scripts/reset_xsim`, commit bea4291 |
-| Power on the bench's workload | no limit of its own | run p16: 139.3 mW at TT on the run `workload` at 888 ps (internal 82.7, switching 33.4, leakage 1.6; clock 28.5, SRAMs 53.8 at the specification's figures), without glitches, so an estimate. Run p15 (touch-up stage): 141.6 mW; run p5: 143.2 mW | whole `signoff run` on run p16; `signoff run --only power` on run p15; run p5 |
-| Gate-level checks of sign-off | equiv, gatesim, lvs pass | run p16 (whole run, finished from the ECO stage): equiv 6 of 6, gatesim 20 of 20, lvs 7 of 7 (metal and vias traced to the cells' pins; the kit has no device deck), grid 7 of 7, structure 6 of 6, placement 4 of 4. Run p15 after the touch-up stage: the same classes passed | whole `signoff run` on run p16 ("Whole sign-off run"); `signoff run --only equiv,gatesim,lvs,grid,structure` on run p15 |
+| Power on the bench's workload | no limit of its own | run p16 after the repair route: 139.3 mW at TT on the run `workload` at 888 ps (internal 82.7, switching 33.4, leakage 1.6; clock 28.5, SRAMs 53.8 at the specification's figures), without glitches, so an estimate. Run p15: 141.6 mW | whole `signoff run` on run p16; run p15 |
+| Gate-level checks of sign-off | equiv, gatesim, lvs pass | run p16 after the repair route: equiv 6 of 6, gatesim 20 of 20, lvs 7 of 7 (metal and vias traced to the cells' pins; the kit has no device deck), grid 7 of 7, structure 6 of 6, placement 4 of 4 | whole `signoff run` on run p16 ("Whole sign-off run") |
 
 ## Whole sign-off run
 
-`signoff run signoff/ldpc_slice.toml --record -j 5` on run p16 after the repair route (built by `make handoff` at commit a147752, `runs/p16_reset_tree.rst`) started at 19:42 UTC. By 21:10 these had passed: lock, design, size, bench 13 of 13, structure, coverage, grid, equiv 6 of 6, gatesim 20 of 20, power, mutants (the same three survivors), crossings, lvs 7 of 7, macros, drc, placement, ir, electrical 13 of 13, parasitics, slack 36 of 36 and corners; rtl was open on the two rows of `signoff/pending` (9,030 of 41,358 registers and 1,596 of 2,286 macro inputs, as before). The clocks and routing checks and the verdict are given below once the run has ended.
+`signoff run signoff/ldpc_slice.toml --record -j 5` on run p16 after the repair route (built by `make handoff` at commit a147752, `runs/p16_reset_tree.rst`) ran from 19:42 to 21:38 UTC (1 h 56 min, the routing check the last to end) and ended **SIGNOFF OPEN**: 27 passed, rtl open on the two rows of `signoff/pending`, nothing failed. It wrote `runs/signoff.csv` (setup +13.1 ps, hold +2.3 ps, power 139.3 mW, cell area 33,882 um2).
+
+| Verdict | Checks |
+|---|---|
+| PASS | lock, design, size (203,913 of 428,000 cells planned), bench 13 of 13, structure, coverage, grid, equiv 6 of 6, gatesim 20 of 20, power, mutants (the same three survivors as `runs/mutants_07f068c.rst`), crossings, lvs 7 of 7, macros, drc, placement, ir, electrical 13 of 13, parasitics, slack 36 of 36, corners, exceptions, constrained, sdc, clocks 10 of 10, routing 5 of 5, goals |
+| N/A | frozen, rebuilt (nothing listed), antenna (the kit has no antenna rules), levels (no hardened block), faults (none listed), record (figures written, not compared) |
+| OPEN | rtl: 9,030 of 41,358 registers and 1,596 of 2,286 macro inputs, both on `signoff/pending`; the tool row was tried again on sign-off 1.6d and fails the same macro inputs |
 
 ### Whole sign-off run on the layout finished from the ECO stage
 
