@@ -42,7 +42,7 @@ check-stage-map:
 
 # Stage balance and Vt mix of the routed block
 check-stage-balance: $(FLOW_BUILD)/final.odb check-stage-map
-	scripts/check_stage_balance $<
+	scripts/check_stage_balance $< --spef $(FLOW_BUILD)/final.spef
 
 check-vt-mix: $(FLOW_BUILD)/final.odb
 	scripts/check_vt_mix $<

@@ -3,6 +3,7 @@
 import os
 import re
 import sys
+import tempfile
 from pathlib import Path
 
 import odb
@@ -55,6 +56,61 @@ class Session:
 
     def um(self, value):
         return value / self.units
+
+    def read_wire_parasitics(self, spef=None):
+        """Parasitics of the routed wires for the timer, from spef or extracted here."""
+        if spef:
+            if not Path(spef).exists():
+                fail(self.check, f"{spef} does not exist")
+            self.tcl(f"read_spef {spef}")
+        else:
+            # The timer never sees extract_parasitics' own result, so the
+            # extraction is written out and read back, as the flow does.
+            with tempfile.TemporaryDirectory() as folder:
+                extracted = Path(folder) / "extracted.spef"
+                self.tcl("define_process_corner -ext_model_index 0 X")
+                self.tcl(f"extract_parasitics -ext_model_file {PLATFORM}/rcx_patterns.rules")
+                self.tcl(f"write_spef {extracted}")
+                if not extracted.exists():
+                    fail(self.check, "the extraction wrote no SPEF")
+                self.tcl(f"read_spef {extracted}")
+        missing = self.unannotated_routed_drivers()
+        if missing:
+            fail(self.check, f"{len(missing)} drivers of routed nets have no parasitics, such as {missing[0]}")
+
+    def unannotated_routed_drivers(self):
+        """Drivers that the timer holds without parasitics although their net has a routed wire."""
+        self.tcl("sta::redirect_string_begin")
+        self.tcl("report_parasitic_annotation -report_unannotated")
+        text = self.tcl("sta::redirect_string_end")
+        pins, counts, expected = [], [], 0
+        for line in text.splitlines():
+            found = re.fullmatch(r"Found (\d+) (partially )?unannotated drivers\.", line)
+            if found and expected == 0:
+                counts.append(int(found.group(1)))
+                expected = counts[-1]
+            elif line.startswith(" ") and expected > 0:
+                pins.append(line.strip())
+                expected -= 1
+            else:
+                fail(self.check, f"cannot read the parasitic annotation report at {line!r}")
+        if len(counts) != 2 or expected:
+            fail(self.check, "the parasitic annotation report is incomplete")
+
+        routed = []
+        for name in pins:
+            instance, _, terminal = name.rpartition("/")
+            if instance:
+                inst = self.block.findInst(instance) or self.block.findInst(re.sub(r"([\[\]])", r"\\\1", instance))
+                iterm = inst.findITerm(terminal) if inst is not None else None
+            else:
+                iterm = self.block.findBTerm(terminal)
+            if iterm is None:
+                fail(self.check, f"the annotation report names {name}, which is not in the database")
+            net = iterm.getNet()
+            if net is not None and net.getWire() is not None:
+                routed.append(plain(name))
+        return routed
 
     def registers(self):
         return [inst for inst in self.block.getInsts() if SEQUENTIAL.match(inst.getMaster().getName())]

@@ -29,3 +29,9 @@ if {[info exists ::env(CASE_ROUTE)]} {
   detailed_route
 }
 write_db $::env(CASE_DATABASE)
+
+if {[info exists ::env(CASE_SPEF)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(CASE_SPEF)
+}

@@ -18,9 +18,11 @@ def run(*command, **environment):
     return result.returncode, result.stdout + result.stderr
 
 
-def place(tmp_path, netlist, top, route=False, tree_sdc=None):
+def place(tmp_path, netlist, top, route=False, tree_sdc=None, spef=None):
     database = tmp_path / f"{Path(netlist).stem}{'_tree' if tree_sdc else ''}.odb"
     extra = {"CASE_ROUTE": "1"} if route else {}
+    if spef:
+        extra |= {"CASE_SPEF": spef}
     if tree_sdc:
         extra |= {"CASE_CTS": "1", "CASE_SDC": tree_sdc}
     code, output = run("openroad", "-no_init", "-no_splash", "-exit", ROOT / "tests/own_checks/place_case.tcl",
@@ -131,6 +133,22 @@ def test_stage_balance(tmp_path):
     short.write_text("".join(line for line in stage_map.read_text().splitlines(keepends=True) if "sum_s2" not in line))
     code, output = run(SCRIPTS / "check_stage_balance", balanced, "--sdc", CASES / "fanout.sdc", "--map", short)
     assert code != 0 and "FAIL: 1 registers of the mapped units are not in the map, such as u_lane.sum_s2_reg" in output
+
+
+def test_stage_balance_parasitics(tmp_path):
+    stage_map = CASES / "stage_pair_map.tsv"
+    spef = tmp_path / "stage_balanced.spef"
+    balanced = place(tmp_path, "stage_balanced.v", "stage_pair", route=True, spef=spef)
+    code, output = run(SCRIPTS / "check_stage_balance", balanced, "--sdc", CASES / "fanout.sdc", "--map", stage_map,
+                       "--spef", spef)
+    assert code == 0 and "PASS: 2 stages" in output
+
+    # The same SPEF without its nets leaves every routed net bare
+    bare = tmp_path / "bare.spef"
+    bare.write_text(spef.read_text().split("*D_NET")[0])
+    code, output = run(SCRIPTS / "check_stage_balance", balanced, "--sdc", CASES / "fanout.sdc", "--map", stage_map,
+                       "--spef", bare)
+    assert code != 0 and "drivers of routed nets have no parasitics, such as" in output
 
 
 def test_stage_map_generator(tmp_path):
