@@ -3,7 +3,7 @@ Integration notes
 
 ``ldpc_slice`` is delivered as a hard block: GDS, a LEF abstract, Liberty views at the SS, TT and FF corners (``ldpc_slice_slow.lib``, ``ldpc_slice_typical.lib`` and ``ldpc_slice_fast.lib``), the final netlist, DEF, SPEF, the clone list, the scan chain list and the SDC of each mode. ``make handoff`` writes them to ``build/handoff/`` with ``manifest.txt``, which gives each file's sha256, the commit and state of the checkout, and the flow build that the files came from. One SPEF serves all three corners, because the kit has a single set of extraction rules. The receive path instantiates sixteen copies, one per slice of the 49.7664 Gb/s stream. Ports, packets and registers are specified in "Interface of ldpc_slice", and these notes give what the chip needs around them.
 
-The block is not signed off. Run p15 is the latest layout on the fixed outline and the present power grid: the RTL of commit 1915937 (rebalanced lanes), routed with no violation, taken through the ECO stage and finished. The checks quoted below are from run p15 unless they name another run. The only layout taken through a whole sign-off run is run p5's, which predates it. What is still open is listed under "Status".
+The block is not signed off. Run p16 is the latest layout on the fixed outline and the present power grid: the RTL of commit bea4291, routed with no violation, taken through the ECO, touch-up and repair-route stages and finished. A whole sign-off run on it ended SIGNOFF OPEN, with every check passed but the comparison of the netlist with the RTL. The checks quoted below are from run p16 unless they name another run. What is still open is listed under "Status".
 
 Physical
 --------
@@ -64,29 +64,29 @@ Supply pins and feed points
 
 ``VDD`` and ``VSS`` are block pins on the M7 straps, 37 straps of each net. ``VSS`` straps are centred at x = 4.160 + 10.8 *k* um and ``VDD`` straps at x = 5.248 + 10.8 *k* um, for *k* = 0 to 36. The chip connects them from its M8 straps. The IR analysis feeds each net only where the chip's M8 straps cross its M7 pins, with the M8 straps running east to west at a pitch of 20 um and the first 10 um above the block's south edge. That gives 481 feed points on each net, at y = 10, 30, ... 250 um (``scripts/power_sources`` writes them into ``signoff/ldpc_slice.sources.toml``). If the chip's M8 straps lie elsewhere or further apart, the block's drop must be analysed again with the chip's points.
 
-The specification's limit is a static drop of 3% of the supply on each rail, counting 2.5 mW for each 256 x 256 SRAM and 0.8 mW for each 256 x 64 SRAM. Sign-off's ir check on run p15 read 1.81% (12.6 mV) on ``VDD`` and 1.68% (11.8 mV) on ``VSS`` at those feed points (run p8, the same grid: 2.23% and 1.85%; run p5's earlier grid: 1.91% and 1.88%). It is an estimate because the SRAMs count only at the specification's figures. The drop of the chip's own grid adds to the block's, so the chip must budget its grid against what is left of its supply tolerance.
+The specification's limit is a static drop of 3% of the supply on each rail, counting 2.5 mW for each 256 x 256 SRAM and 0.8 mW for each 256 x 64 SRAM. Sign-off's ir check on run p16 read 1.64% (11.5 mV) on ``VDD`` and 1.45% (10.1 mV) on ``VSS`` at those feed points (run p15 on the same grid: 1.81% and 1.68%; run p5's earlier grid: 1.91% and 1.88%). It is an estimate because the SRAMs count only at the specification's figures. The drop of the chip's own grid adds to the block's, so the chip must budget its grid against what is left of its supply tolerance.
 
 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The last sign-off power figure is 141.6 mW at TT, from sign-off's power check on run p15 (``signoff run --only power``): internal 84.7 mW, switching 33.6 mW, leakage 1.6 mW, of which the clock takes 31.0 mW and the ten SRAMs 53.8 mW. It simulated the bench's sustained run ``workload`` on the final netlist at 888 ps (24.7 us). That run sends four codewords back to back at the throttle's rate of one every 6,000 cycles, with an estimator window at each. The simulation has no cell delays, so glitches are not counted, and the activity is taken over the whole run at the typical corner with extracted parasitics. The SRAMs count only at their Liberty figures and the specification's figures above, so the figure is an estimate. The whole run includes reset, the loading of the first codeword and the drain after the last, so it may lie somewhat below the steady state; a window over the steady state alone has not been measured. Run p5's second whole sign-off run read 143.2 mW in the same way.
+The last sign-off power figure is 139.3 mW at TT, from sign-off's power check in the whole run on run p16: internal 82.7 mW, switching 33.4 mW, leakage 1.6 mW, of which the clock takes 28.5 mW and the ten SRAMs 53.8 mW. It simulated the bench's sustained run ``workload`` on the final netlist at 888 ps (24.7 us). That run sends four codewords back to back at the throttle's rate of one every 6,000 cycles, with an estimator window at each. The simulation has no cell delays, so glitches are not counted, and the activity is taken over the whole run at the typical corner with extracted parasitics. The SRAMs count only at their Liberty figures and the specification's figures above, so the figure is an estimate. The whole run includes reset, the loading of the first codeword and the drain after the last, so it may lie somewhat below the steady state; a window over the steady state alone has not been measured. Run p15 read 141.6 mW and run p5's second whole sign-off run 143.2 mW in the same way.
 
 Clock and port budgets
 ----------------------
 
 ``clk`` is the only functional clock, at 888 ps, with 27 ps of setup uncertainty and 10 ps of hold uncertainty in the block's SDC. Setup is timed at SS (0.63 V, 100 C) with 5% OCV, and hold at FF as well. The shift mode runs the same clock at 5.0 ns.
 
-Every port register is on the ungated clock, and port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip must therefore balance its clock to the distributor, the framer and the FFE against the block's insertion delay. We measured that delay with ``scripts/report_clock_tree`` on run p15's final database after the touch-up stage, with its final SPEF:
+Every port register is on the ungated clock, and port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip must therefore balance its clock to the distributor, the framer and the FFE against the block's insertion delay. We measured that delay with ``scripts/report_clock_tree`` on run p16's final database, with its final SPEF:
 
 ======== ============================== =========== ===========
 Corner   Registers, earliest to latest  Mean        Skew
 ======== ============================== =========== ===========
-SS       469.5 to 544.5 ps              503.0 ps    75.0 ps
-TT       352.9 to 409.8 ps              379.8 ps    56.8 ps
-FF       284.0 to 335.0 ps              309.2 ps    51.1 ps
+SS       492.2 to 583.1 ps              539.6 ps    90.9 ps
+TT       370.6 to 442.0 ps              406.0 ps    71.4 ps
+FF       300.7 to 361.9 ps              330.3 ps    61.2 ps
 ======== ============================== =========== ===========
 
-The tree stage has balanced the branches to a common latency since run p9, which put about 150 ps at SS onto run p8's insertion delay (332.2 to 422.7 ps). The SRAM clock pins arrive 0.5 to 44.8 ps before the register mean at SS. On run p15 sign-off's clocks check found the 156 port registers within 32.7 ps (SS), 26.0 ps (TT) and 24.0 ps (FF) of the mean, against its bound of 44.4 ps. The final figures come with the Liberty views of the signed-off layout.
+The tree stage has balanced the branches to a common latency since run p9, which put about 150 ps at SS onto run p8's insertion delay (332.2 to 422.7 ps). The SRAM clock pins arrive from 33.1 ps before to 15.1 ps after the register mean at SS. On run p16 sign-off's clocks check found the same means and the 157 port registers within 28.5 ps (SS), 25.2 ps (TT) and 22.7 ps (FF) of them, against its bound of 44.4 ps. The final figures come with the Liberty views of the signed-off layout.
 
 Budgets in the functional mode, all counted from that mean:
 
@@ -103,7 +103,7 @@ Ports                                                    Input delay       Outpu
 ``scan_out``                                                               200 / 0 ps        4 fF
 ======================================================== ================= ================= ===============================
 
-An input delay is the part of the cycle that the chip may use before the pin, and an output delay is the part that the chip needs after it. For example, at SS on run p15 a sample must reach the ``smp_*`` pins within 503.0 + 360 = 863.0 ps of the edge at ``clk``. A minimum of 0 means that the chip's data must not change before the clock reaches the block's registers. ``clk`` is also driven by ``BUFx4_ASAP7_75t_L``. In the shift mode every port has 1,000 ps, a fifth of the period, with the same drivers and loads.
+An input delay is the part of the cycle that the chip may use before the pin, and an output delay is the part that the chip needs after it. For example, at SS on run p16 a sample must reach the ``smp_*`` pins within 539.6 + 360 = 899.6 ps of the edge at ``clk``. A minimum of 0 means that the chip's data must not change before the clock reaches the block's registers. ``clk`` is also driven by ``BUFx4_ASAP7_75t_L``. In the shift mode every port has 1,000 ps, a fifth of the period, with the same drivers and loads.
 
 ``flow/constraints/ldpc_slice.sdc`` takes the mean arrival from the sign-off command's ``/opt/signoff/sdc.tcl`` (``at_mean_arrival``). A chip flow without that file must replace it by a clock latency of the mean above.
 
@@ -141,18 +141,18 @@ A reset discards the codeword being received, the decode, the output in progress
 Scan
 ----
 
-Every flop is a muxed scan flop, stitched into 16 chains in the layout. The chains exist only in the netlist, since in the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. ``scan_chains.txt`` of the hand-off is traced from the final netlist by ``scripts/scan_chains.py`` and lists each chain's flops in shift order, with its count of inverters and whether it is inverting. On run p15's final netlist the chains hold 41,174 scan flops, 2,573 or 2,574 to a chain, and ``scripts/scan_shift_sim`` shifted a pattern through all 16 intact.
+Every flop is a muxed scan flop, stitched into 16 chains in the layout. The chains exist only in the netlist, since in the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. ``scan_chains.txt`` of the hand-off is traced from the final netlist by ``scripts/scan_chains.py`` and lists each chain's flops in shift order, with its count of inverters and whether it is inverting. On run p16's final netlist the chains hold 41,175 scan flops, 2,573 or 2,574 to a chain, and ``scripts/scan_shift_sim`` shifted a pattern through all 16 intact.
 
 The scan flops of ASAP7 have only an inverting output, so a chain inverts once at every flop, and a bit leaves ``scan_out`` inverted when its chain holds an odd number of flops and inverters. ``scripts/scan_shift_sim`` traces each chain of a netlist in the same way, reports it as inverting or upright and checks the shift against that. The pattern tool takes each chain's inversion from ``scan_chains.txt``.
 
 ``scan_en`` selects shift. It must be held at 0 in functional operation, and the sign-off modes hold it by case analysis (0 in ``func``, 1 in ``shift`` at 200 MHz). While it is 1 every clock gate is open and every SRAM's chip enable is held low, so the SRAMs are neither read nor written during shift. A change of ``scan_en`` is timed in neither sign-off mode. Its tree to about 40,000 scan flops does not settle within 888 ps (run p7's stage report, which times it at that period, misses by 518.6 ps on paths from ``scan_en`` to clock gates), so a capture cycle at the functional period is not supported. The margin at the shift period has not been measured.
 
-On run p15 every port meets setup and hold at every corner in both modes. Earlier layouts missed hold at a scan input (run p14: ``scan_in[13]``, 5.5 ps at FF; run p5: ``scan_in[5]``, 12.0 ps at SS).
+On run p16 every port meets setup and hold at every corner in both modes, the closest being hold from ``scan_in[9]``, with 2.3 ps of slack at FF. Earlier layouts missed hold at a scan input (run p14: ``scan_in[13]``, 5.5 ps at FF; run p5: ``scan_in[5]``, 12.0 ps at SS).
 
 Status
 ------
 
-The block is not signed off. The second whole sign-off run on run p5's layout ended with SIGNOFF FAIL on three pending rows that had nothing left under them, and with today's pending list its verdict is OPEN. Run p15, on the fixed outline and the present grid, has been routed, repaired by the ECO and touch-up stages and judged by single sign-off checks: slack, electrical and clocks pass at every corner in both modes (setup +8.1 ps at SS, hold +4.7 ps at FF), drc passes, and the own checks of stage balance, Vt mix, fanout and scan shift pass. Its views have been written (``make handoff``) but are not the views of a signed-off layout, since no whole sign-off run has judged it. Each item still open, and what it means for the chip:
+The block is not signed off. The whole sign-off run on run p16 passed 27 checks, among them slack (setup +13.1 ps at SS, hold +2.3 ps at FF), electrical, clocks, routing, drc, lvs, equiv, gatesim and ir, and left the rtl check open. The project's own checks pass on that layout. Its views (``make handoff``) are those of this layout, which is not signed off. Each item still open, and what it means for the chip:
 
 ================================ ==========================================================================================
 Item                             What it means for the chip
@@ -164,9 +164,4 @@ Item                             What it means for the chip
                                  and passes the bench, so the netlist, not the RTL, is the model for gate-level work.
 ``ldpc_slice:rtl:macros``        The same check fails 1,596 SRAM inputs once registers are cloned, a fault of the check.
                                  Equivalence of the final and synthesized netlists covers them.
-``make check-views``             On run p15 the Liberty views give five output setup arcs 5.2 to 6.8 ps more slack than
-                                 the flat database (``tgt_mean[9]`` to ``[11]``), over the check's 5 ps tolerance: their output
-                                 buffers sit far from the pins, and the views leave out most of the port wire's resistive
-                                 delay (24.5 ps at SS on ``tgt_mean[10]``). The chip should time those outputs with 7 ps
-                                 less slack than the views give.
 ================================ ==========================================================================================

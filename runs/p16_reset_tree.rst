@@ -113,7 +113,7 @@ Check                     Verdict  Figures
 ``check-bench-128``       PASS     ``workload`` and ``short_reset``, four figures within the limits
 ========================= ======== ======================================================================================
 
-The stage-balance miss is new: run p15, with the same lane RTL (commit 1915937), read pass 2 s3 at 772.3 ps and all nine stages within 732.8 to 813.0 ps. The synthesis estimates of the rebalance (pass 1 s3 399.8 ps, pass 2 s3 348.5 ps, ``stage_rebalance_synthesis.rst``) are closer to this run's figures than to run p15's; why the two layouts differ by about 320 ps on the s3 stages has not been traced. The port-view miss is the one of run p15, on the same arcs: the output buffers were not moved, since that is done in the touch-up stage.
+The stage-balance miss is new: run p15, with the same lane RTL (commit 1915937), read pass 2 s3 at 772.3 ps and all nine stages within 732.8 to 813.0 ps. The synthesis estimates of the rebalance (pass 1 s3 399.8 ps, pass 2 s3 348.5 ps, ``stage_rebalance_synthesis.rst``) are closer to this run's figures than to run p15's; why the two layouts differ by about 320 ps on the s3 stages was not traced then. These figures were timed without wires ("Stage balance with the wire parasitics" below). The port-view miss is the one of run p15, on the same arcs: the output buffers were not moved, since that is done in the touch-up stage.
 
 Whole sign-off run on the layout finished from the ECO stage
 ------------------------------------------------------------
@@ -161,11 +161,43 @@ Check                     Verdict  Figures
 ``report_clock_tree``     report   on the tree stage's database (placement estimates): skew 90.5 ps at SS, 71.0 ps at TT
 ========================= ======== ======================================================================================
 
-The port views now agree with the layout, since the output buffers sit on their pins. Stage 3 of each pass holds only the 7-bit subtraction since commit 1915937, and its figures here are close to that RTL's synthesis estimates (399.8 and 348.5 ps); run p15's longer s3 paths (772.3 ps for pass 2) cannot be read again, since its database is gone. The miss stands in ``signoff/pending``.
+The port views now agree with the layout, since the output buffers sit on their pins. Stage 3 of each pass holds only the 7-bit subtraction since commit 1915937, and its figures here are close to that RTL's synthesis estimates (399.8 and 348.5 ps); run p15's longer s3 paths (772.3 ps for pass 2) cannot be read again, since its database is gone. The miss stood in ``signoff/pending`` until these figures were found to be timed without wires (next section).
 
 ``signoff run signoff/ldpc_slice.toml --record -j 5`` on the final layout ran from 19:42 to 21:38 UTC and ended SIGNOFF OPEN: 27 checks passed, rtl was open on its two pending rows as before (9,030 of 41,358 registers and 1,596 of 2,286 macro inputs; the tool row was tried again on sign-off 1.6d and fails the same way), and nothing failed. Slack passed 36 of 36 items (setup +13.1 ps at SS, +178.7 at TT, +230.0 at FF; hold +11.0, +3.1 and +2.3 ps, the same figures as on the touch-up database), electrical 13 of 13 (worst slew 303.5 ps), clocks 10 of 10 (port-register skew at most 28.5 ps at SS), routing 5 of 5 (2,364,193 um, 0 of 236,344 nets open), drc 3 of 3, lvs 7 of 7, equiv 6 of 6, gatesim 20 of 20, ir (VDD 1.64%, VSS 1.45%) and power (139.3 mW at TT). It renewed ``signoff.csv``.
+
+Stage balance with the wire parasitics
+--------------------------------------
+
+The stage-balance figures above were timed without a single wire. ``make check-stage-balance`` ran ``scripts/check_stage_balance`` on the final database without a SPEF, so the script extracted the wires itself with ``extract_parasitics`` and then timed. The timer sees parasitics only through ``read_spef``, never that command's own result, so every net was timed with its pin loads alone. A session of OpenROAD on the final database with the flow's SDC reads, from ``report_parasitic_annotation``::
+
+    Found 236392 unannotated drivers.      before read_spef
+    Found 169 unannotated drivers.         after read_spef of final.spef
+
+The 169 left are tie cells and clock-load cells, none of which drives a routed net. On the stock flow's ``gcd`` the worst slack read +18.5 ps both before and after ``extract_parasitics``, and -3.5 ps once its result was written out and read back. Runs p15 and earlier were checked with ``--spef`` and are not affected.
+
+Commit 0399518 makes the check and the clock-tree report write their own extraction out and read it back, fail when any driver of a routed net has no parasitics, and has ``make check-stage-balance`` pass the final SPEF. With the read-back taken out, the check's test fails on the new guard. Read again on the final database:
+
+=========== ============= =============== ===================
+Stage       No wires (ps) Final SPEF (ps) Sign-off SS SPEF (ps)
+=========== ============= =============== ===================
+mapper s1   761.1         804.6           804.6
+mapper s2   638.5         841.7           841.7
+mapper s3   737.3         807.5           807.5
+pass 1 s2   629.0         730.1           730.1
+pass 1 s3   453.6         725.2           725.2
+pass 1 s4   636.3         764.2           764.2
+pass 2 s2   698.0         856.4           856.4
+pass 2 s3   455.3         690.5           690.5
+pass 2 s4   625.3         782.4           782.4
+=========== ============= =============== ===================
+
+The check passes: the slowest stage is pass 2 s2 at 856.4 ps, and pass 2 s3 at 690.5 ps is 11.7 ps above the 678.8 ps floor. Its own extraction, with no SPEF given, gives the same nine figures. The worst path of pass 1 s3 starts at a rotator's stage-B register, which synthesis names after group 0's ``posterior[61]``, and ends at group 7's lane 5. Of its 615.0 ps from clock pin to data pin, 146.0 ps is the register, 192.2 ps the wire across the lane band with its two BUFx3 and 276.8 ps the subtraction. So stage 3 reaches the band through that wire, as on run p15 (772.3 ps for pass 2 s3): at synthesis the two s3 stages read 399.8 and 348.5 ps. A placement that put the lanes beside the rotators' outputs would take them out of the band.
+
+The ``check_stage_balance`` row was taken out of ``signoff/pending``. The layout finished from the ECO stage was read only without wires, and its database is gone, so it was not read again.
+
+The own clock-tree report, with the same mend, was then read on the final database with its SPEF: insertion delay 492.2 to 583.1 ps at SS (mean 539.6 ps, skew 90.9 ps), 370.6 to 442.0 ps at TT (mean 406.0 ps) and 300.7 to 361.9 ps at FF (mean 330.3 ps), with the same means as sign-off's clocks check.
 
 Not run
 -------
 
-The routing check on the touch-up database before the repair route was not run. The own clock-tree report reads the tree stage's database, not the final one.
+The routing check on the touch-up database before the repair route was not run.
