@@ -109,7 +109,7 @@ $(FLOW)/touchup.sha: $(FLOW)/eco.odb $(FLOW)/eco.spef FORCE
 # The repair route runs the router's repair iterations on the touch-up
 # stage's database, which stops after the incremental ones.
 $(FLOW)/reroute.sha: $(FLOW)/touchup.odb FORCE
-	$(call stamp,$(STAGE_INPUTS) flow/reroute.tcl $(FLOW)/touchup.sha)
+	$(call stamp,$(STAGE_INPUTS) flow/eco_steps.tcl flow/reroute.tcl $(FLOW)/touchup.sha)
 
 # Finishing starts from the repair route, or with ECO=0 straight from
 # detailed routing, for a pass through sign-off of the layout as routed

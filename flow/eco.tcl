@@ -96,45 +96,7 @@ snapshot_routed
 # reroutes.
 repair_design
 
-# Slew on long wires
-# repair_design judges each net by its own wire estimate, not by the
-# extracted one, so a net that detailed routing took low over a long way
-# keeps its slew. On run p12 as routed, five of rotator 3's pass-1 copy
-# registers saw 887 ps at the end of a net of 60 fF of wire from a BUFx16f
-# 130 um away, and repair_design left it. Each load over the limit less a
-# margin of 40 ps is then driven by a new buffer halfway between the net's
-# driver and those loads. Clock nets are left to the tree.
-proc patch_slew {limit margin prefix} {
-  set_max_transition [expr {$limit - $margin}] [current_design]
-  tee -variable text -quiet {report_check_types -max_slew -violators}
-  set_max_transition $limit [current_design]
-  set loads [dict create]
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set net [$iterm getNet]
-    if {[$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
-    dict lappend loads [$net getName] $name
-  }
-  set inserted 0
-  dict for {net_name names} $loads {
-    set net [[ord::get_db_block] findNet $net_name]
-    lassign [[$net getFirstOutput] getAvgXY] found x0 y0
-    set x 0.0
-    set y 0.0
-    foreach name $names {
-      lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found xi yi
-      set x [expr {$x + $xi / double([llength $names])}]
-      set y [expr {$y + $yi / double([llength $names])}]
-    }
-    set buffer ${prefix}_[incr inserted]
-    insert_buffer -buffer_cell [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0] \
-      -load_pins $names -buffer_name $buffer -net_name ${buffer}_net \
-      -location [list [expr {($x0 + $x) / 2000.0}] [expr {($y0 + $y) / 2000.0}]]
-  }
-  puts [format "Slew patch: %d nets with loads over %.0f ps, %d buffers" [dict size $loads] [expr {$limit - $margin}] $inserted]
-}
+# Slew on long wires, with a margin of 40 ps under the limit
 patch_slew 320 40 eco_slew
 
 # Setup with scan_en at 0, as after the tree (flow/steps.tcl). Buffer
@@ -196,11 +158,11 @@ puts "ECO: the wires of $destroyed signal nets are taken off; detailed routing s
 # fixed, so the result repeats.
 # A pin that has lost its access points stops the router (DRT-1231). The
 # nets of every such pin in the attempt's log then lose their wires too, and
-# the router starts again, at most five times. On run p8's routed database
+# the router starts again, six starts at most. On run p8's routed database
 # the second attempt of this stage named two pins and the restart took only
 # the first, so the third stopped on the other.
 set_thread_count 8
-route_detailed_restarting $build/reports/eco_drc.rpt
+route_restarting [list route_detailed $build/reports/eco_drc.rpt] 6 ECO
 check_antennas -report_file $build/reports/eco_antennas.rpt
 
 save_stage eco

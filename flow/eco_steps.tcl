@@ -1,5 +1,5 @@
-# Steps of a timing ECO on a routed database, shared by flow/eco.tcl and
-# flow/touchup.tcl and sourced after flow/common.tcl and flow/steps.tcl
+# Steps of a timing ECO on a routed database, shared by flow/eco.tcl,
+# flow/touchup.tcl and flow/reroute.tcl and sourced after flow/common.tcl
 
 # The routed database and its extracted parasitics, then the constraints
 # Every corner of sign-off is loaded (flow/eco.tcl says why). Every net
@@ -106,18 +106,17 @@ proc unroute_changed {} {
   return [dict values $nets]
 }
 
-# Detailed routing, restarted when a pin has lost its access points
-# (DRT-1231): the nets of every such pin in the attempt's log lose their
-# wires too, at most five times (flow/eco.tcl says why).
-proc route_detailed_restarting {drc_report} {
+# Detailed routing, started again when a pin has lost its access points
+# (DRT-1231): the net of every such pin in the start's log loses its wires
+# too and is routed again from its guide. The route starts at most
+# $starts times.
+proc route_restarting {command starts label} {
   set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
+  for {set start 1} {1} {incr start} {
     set route_log ""
-    if {![catch {tee -variable route_log [list route_detailed $drc_report]} message]} break
+    if {![catch {tee -variable route_log $command} message]} break
     set pins [lsort -unique [regexp -all -inline -- {DRT-1231\] Pin \S+ does not have access point} $route_log]]
-    if {$attempt > 5 || [llength $pins] == 0} {
-      error $message
-    }
+    if {$start >= $starts || [llength $pins] == 0} { error $message }
     set destroyed 0
     foreach line $pins {
       regexp {Pin (\S+) does not} $line -> pin
@@ -128,8 +127,54 @@ proc route_detailed_restarting {drc_report} {
       if {$wire eq "NULL"} continue
       odb::dbWire_destroy $wire
       incr destroyed
-      puts "ECO: the router found no access to $pin; its net is routed again (attempt [expr {$attempt + 1}])"
+      puts "$label: no access to $pin at start $start; [[$iterm getNet] getName] is routed again"
     }
     if {$destroyed == 0} { error $message }
   }
+  puts "$label: detailed route ended at start $start"
+}
+
+# Mean location of a list of pins, in database units
+proc pins_centre {names} {
+  set x 0.0
+  set y 0.0
+  foreach name $names {
+    lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found xi yi
+    set x [expr {$x + $xi / double([llength $names])}]
+    set y [expr {$y + $yi / double([llength $names])}]
+  }
+  return [list $x $y]
+}
+
+# repair_design judges each net by its own wire estimate, not by the
+# extracted one, so a net that detailed routing took low over a long way
+# keeps its slew. On run p12 as routed, five of rotator 3's pass-1 copy
+# registers saw 887 ps at the end of a net of 60 fF of wire from a BUFx16f
+# 130 um away, and repair_design left it. Each load over the limit less a
+# margin is then driven by a new buffer halfway between the net's
+# driver and those loads. Clock nets are left to the tree.
+proc patch_slew {limit margin prefix} {
+  set_max_transition [expr {$limit - $margin}] [current_design]
+  tee -variable text -quiet {report_check_types -max_slew -violators}
+  set_max_transition $limit [current_design]
+  set loads [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    dict lappend loads [$net getName] $name
+  }
+  set inserted 0
+  dict for {net_name names} $loads {
+    set net [[ord::get_db_block] findNet $net_name]
+    lassign [[$net getFirstOutput] getAvgXY] found x0 y0
+    lassign [pins_centre $names] x y
+    set buffer ${prefix}_[incr inserted]
+    insert_buffer -buffer_cell [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0] \
+      -load_pins $names -buffer_name $buffer -net_name ${buffer}_net \
+      -location [list [expr {($x0 + $x) / 2000.0}] [expr {($y0 + $y) / 2000.0}]]
+  }
+  puts [format "Slew patch: %d nets with loads over %.0f ps, %d buffers" [dict size $loads] [expr {$limit - $margin}] $inserted]
 }

@@ -11,31 +11,12 @@
 # starts again, with the pin access of the first start kept in the database.
 
 source flow/common.tcl
+source flow/eco_steps.tcl
 read_db $build/touchup.odb
 
 set_thread_count 8
 pin_access
-set block [ord::get_db_block]
-for {set attempt 1} {1} {incr attempt} {
-  set route_log ""
-  if {![catch {tee -variable route_log [list detailed_route -no_pin_access -output_drc $build/reports/reroute_drc.rpt -droute_end_iter 10 -verbose 1]} message]} break
-  set pins [lsort -unique [regexp -all -inline -- {DRT-1231\] Pin \S+ does not have access point} $route_log]]
-  if {$attempt >= 15 || [llength $pins] == 0} { error $message }
-  set destroyed 0
-  foreach line $pins {
-    regexp {Pin (\S+) does not} $line -> pin
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ ""} $pin]] }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
-    set wire [[$iterm getNet] getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWire_destroy $wire
-    incr destroyed
-    puts "Reroute: no access to $pin at start $attempt; [[$iterm getNet] getName] is routed again"
-  }
-  if {$destroyed == 0} { error $message }
-}
-puts "Reroute: detailed route ended at start $attempt"
+route_restarting [list detailed_route -no_pin_access -output_drc $build/reports/reroute_drc.rpt -droute_end_iter 10 -verbose 1] 15 Reroute
 check_antennas -report_file $build/reports/reroute_antennas.rpt
 
 save_stage reroute

@@ -150,13 +150,7 @@ proc delay_early_clocks {clock lead prefix} {
   }
   set inserted 0
   dict for {net loads} $leaves {
-    set x 0.0
-    set y 0.0
-    foreach load $loads {
-      lassign [[sta::sta_to_db_pin [get_pins $load]] getAvgXY] found xi yi
-      set x [expr {$x + $xi / double([llength $loads])}]
-      set y [expr {$y + $yi / double([llength $loads])}]
-    }
+    lassign [pins_centre $loads] x y
     set buffer ${prefix}_[incr inserted]
     insert_buffer -buffer_cell [lindex [get_lib_cells BUFx2_ASAP7_75t_L] 0] \
       -load_pins $loads -buffer_name $buffer -net_name ${buffer}_net \
@@ -166,14 +160,8 @@ proc delay_early_clocks {clock lead prefix} {
 }
 delay_early_clocks clk 30.0 port_clock
 
-# Slew on long wires, by flow/eco.tcl's patch_slew, read from that file so
-# that the two stages share one copy. This session reads the same slews as
-# sign-off, so the margin is 5 ps instead of the ECO stage's 40.
-set file [open flow/eco.tcl]
-set text [read $file]
-close $file
-if {![regexp {\nproc patch_slew \{.*?\n\}\n} $text definition]} { error "Touch-up: no patch_slew in flow/eco.tcl" }
-eval $definition
+# Slew on long wires, by the ECO stage's patch. This session reads the same
+# slews as sign-off, so the margin is 5 ps instead of the ECO stage's 40.
 patch_slew 320 5 touchup_slew
 
 # Output buffers at their pins
@@ -241,27 +229,7 @@ global_connect
 # in the database for all of them.
 set_thread_count 8
 pin_access
-set block [ord::get_db_block]
-for {set attempt 1} {1} {incr attempt} {
-  set route_log ""
-  if {![catch {tee -variable route_log [list detailed_route -no_pin_access -output_drc $build/reports/touchup_drc.rpt -droute_end_iter 2 -verbose 1]} message]} break
-  set pins [lsort -unique [regexp -all -inline -- {DRT-1231\] Pin \S+ does not have access point} $route_log]]
-  if {$attempt >= 15 || [llength $pins] == 0} { error $message }
-  set destroyed 0
-  foreach line $pins {
-    regexp {Pin (\S+) does not} $line -> pin
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ ""} $pin]] }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
-    set wire [[$iterm getNet] getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWire_destroy $wire
-    incr destroyed
-    puts "Touch-up: no access to $pin at start $attempt; [[$iterm getNet] getName] is routed again"
-  }
-  if {$destroyed == 0} { error $message }
-}
-puts "Touch-up: detailed route ended at start $attempt"
+route_restarting [list detailed_route -no_pin_access -output_drc $build/reports/touchup_drc.rpt -droute_end_iter 2 -verbose 1] 15 Touch-up
 check_antennas -report_file $build/reports/touchup_antennas.rpt
 
 save_stage touchup
