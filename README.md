@@ -2,7 +2,7 @@
 
 `ldpc_slice` is one downstream LDPC decoder slice of a 50G-PON ONU receiver, implemented as a flat ASAP7 block at 1.125 GHz (888 ps) with ten SRAM macros. It maps FFE samples to 4-bit channel LLRs with a context-dependent quadratic, decodes each 17,280-bit codeword of the LDPC(17280, 14592) code with four iterations of layered offset min-sum on 64 check-node lanes, and sends the information bits out at a fixed latency. An estimator refits the mapper coefficients from the decoded traffic and sends level targets back to the FFE.
 
-The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The current RTL is that of commit bea4291 and after, the reset change described under "Outline and RTL freeze"; the bench, coverage, mutants, the 128-lane runs and the four-state reset simulation pass on it. Its layout is run p16 (`runs/p16_reset_tree.rst`), built with `make` from synthesis through detailed routing, the ECO stage, the touch-up stage and the repair route. The touch-up stage mends setup by swapping 119 cells on the failing paths to their SLVT twins, delays the two early port registers' clock, buffers the slew misses, moves the output buffers onto their pins and patches hold, and routes only the nets that it changes; the repair route then clears the router's markers. A whole sign-off run on the final layout ended SIGNOFF OPEN: 27 checks passed, slack, electrical, clocks, routing and drc among them, and only rtl is open, on its two rows of `signoff/pending` ("Whole sign-off run"). The own checks pass: stage balance, port views, Vt mix, scan shift and pins on the final layout, and floorplan, fanout and reset on the stage databases and RTL that they read.
+The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The current RTL is that of commit bea4291 and after, the reset change described under "Outline and RTL freeze"; the bench, coverage, mutants, the 128-lane runs and the four-state reset simulation pass on it. Its layout is run p16 (`runs/p16_reset_tree.rst`), built with `make` from synthesis through detailed routing, the ECO stage, the touch-up stage and the repair route. The touch-up stage mends setup by swapping 119 cells on the failing paths to their SLVT twins, delays the two early port registers' clock, buffers the slew misses, moves the output buffers onto their pins and patches hold, and routes only the nets that it changes; the repair route then clears the router's markers. Run p16's databases were lost with the machine that built them, so run p17 rebuilds the same RTL from synthesis with `make` (`runs/p17_rebuild.rst`). It repeats run p16 exactly through the repair stage and differs from global route on, and it has reached the ECO stage, so every layout figure below is still run p16's. A whole sign-off run on the final layout ended SIGNOFF OPEN: 27 checks passed, slack, electrical, clocks, routing and drc among them, and only rtl is open, on its two rows of `signoff/pending` ("Whole sign-off run"). The own checks pass: stage balance, port views, Vt mix, scan shift and pins on the final layout, and floorplan, fanout and reset on the stage databases and RTL that they read.
 
 ![Layout of run p16](runs/layout_p16_final.png)
 
@@ -21,7 +21,7 @@ Run p16 after the repair route: the posterior SRAMs in mirrored pairs along the 
 | Slew (sign-off electrical) | 320 ps at every pin | run p16 after the repair route: passes at every corner in both modes, worst 303.5 ps at SS (`place35475/A`). Finished from the ECO stage: four pins over, worst 482.0 ps. Run p15: passes, worst 306.2 ps | whole `signoff run` on run p16; run p15 |
 | Scan shift through every chain | every chain shifts | run p16 after the repair route: 16 chains, 41,175 scan flops shifted intact (run p15: 41,174) | `scripts/scan_shift_sim` (Verilator) on the final netlist of run p16 (`make check-scan`) and of run p15 |
 | Clock tree | sign-off's clocks check: clock-pin slew 60 ps at TT, port registers within 5% of the mean | run p16 after the repair route: passes, 10 of 10; port-register skew at most 28.5 ps at SS against 44.4 ps, clock-pin slew at most 35.6 ps at TT. Finished from the ECO stage it failed at 44.8 ps (`level_variance[89]` and `[64]`, which the touch-up now clocks through a buffer). The own report `scripts/report_clock_tree` on the final database with its SPEF reads a register skew of 90.9 ps at SS (mean 539.6 ps, the clocks check's mean) | whole `signoff run` on run p16; `scripts/report_clock_tree` with the final SPEF at commit 0399518 |
-| Stage balance after routing | within 20% | run p16 after the repair route: passes, nine stages between 690.5 ps (pass 2 s3) and 856.4 ps (pass 2 s2), 11.7 ps inside the 177.6 ps band, and the same figures on sign-off's SS parasitics. Stage 3 of each pass reaches the band only with the rotator-to-lane wire that it crosses (348.5 and 399.8 ps at synthesis, against 582.1 to 685.4 ps for the mapper stages). Run p15: 732.8 to 813.0 ps | `make check-stage-balance` (`scripts/check_stage_balance` with the final SPEF) at commit 0399518 on run p16; run p15 |
+| Stage balance after routing | within 20% | run p16 after the repair route: passes, nine stages between 690.5 ps (pass 2 s3) and 856.4 ps (pass 2 s2), 11.7 ps inside the 177.6 ps band, and the same figures on sign-off's SS parasitics. Stage 3 of each pass reaches the band only with the rotator-to-lane wire that it crosses (348.5 and 399.8 ps at synthesis, against 582.1 to 685.4 ps for the mapper stages). Run p15: 732.8 to 813.0 ps. Run p17's detailed-route database, before its ECO stage: passes, 731.5 to 846.9 ps, the s3 stages at 733.2 and 734.7 ps, 62.2 ps inside the band | `make check-stage-balance` (`scripts/check_stage_balance` with the final SPEF) at commit 0399518 on run p16; run p15; `scripts/check_stage_balance` with the SPEF on run p17's detailed-route database |
 | Fanout after placement | at most 24 loads | run p16: 41,175 registers within 24, 496 clones, each with its original, the original's loads before cloning, its own loads after and the placed slack that called for it (run p15: 41,174 and 494) | `scripts/check_fanout` on run p16's cloning database (`runs/p16_clones.txt`) and on run p15's (`runs/p15_clones.txt`) |
 | SLVT share | at most 25% of cells | 0.69% of 234,130 cells on run p16 after the repair route, with the touch-up's 119 swaps (run p15 after the touch-up stage: 0.28% of 233,279) | `scripts/check_vt_mix` on run p16 and on run p15 |
 | Static IR drop | at most 3% per rail | run p16 after the repair route: VDD 1.64% (11.5 mV), VSS 1.45% (10.1 mV). Run p8: VDD 2.23%, VSS 1.85%. Fed at the 481 points where the chip's M8 straps cross the M7 pins, SRAMs at the specification's power, so an estimate | whole `signoff run` on run p16; run p8 (`runs/p8_grid.rst`) |
