@@ -44,3 +44,9 @@ pass 2 s4   788.4            782.4
 The slowest stage is mapper s2 at 846.9 ps, so the floor is 669.3 ps, and the lowest stage, pass 1 s2 at 731.5 ps, is 62.2 ps above it. The two s3 stages lie 63.9 and 65.4 ps above the floor, where run p16's pass 2 s3 was 11.7 ps above it. The placement is run p16's, so this is a second routing of one placement, not a second placement.
 
 The ECO stage's port reference differed from sign-off's by 0.2 ps at most at any corner. ``repair_design`` buffered 118 nets (70 buffers), and the slew patch 192 nets over 280 ps. Setup repair with ``scan_en`` at 0 started from -76.4 ps on 35 ends (group 0's pass-2 ``posterior`` registers, as on run p16) and ended at +4.3 ps after resizing 32 cells, where run p16's ended at +11.6 ps. The hold patch put 149 delay cells on the ends under its 5 ps margin in two rounds, with none left. The stage then legalized 445 new, resized or moved cells, routed 873 nets again globally, and took the wires off all 235,358 signal nets for the detailed route from the guides.
+The detailed route from the guides left 72,637 violations after its first iteration and none after its sixth (2,362,970 um, 2,626,218 vias, peak 30.3 GB), ended at its first start with no DRT-1231 stop, and its antenna check finds no violation. The stage took 89 minutes (03:42 to 05:11 UTC), and its stage report reads hold +4.2 ps (on the parasitics before the detailed route) and a design area of 57,898 um2. The shared restart loop and slew patch were thus run by the ECO stage. The touch-up stage started at 05:14 UTC. Its opening report on the SPEF of the ECO stage's result reads a worst hold of -6.0 ps on one end, ``scan_in[9]`` to the SI pin of group 5's pass-2 ``old_state[2][6]`` at FF (run p16: -9.8 ps on the same end), with ``scan_en`` free over the three corners, and no slew, capacitance or fanout violator. It then swapped 98 cells to SLVT on the 17 ends under 10 ps of setup with ``scan_en`` at 0 (run p16: 119), put a clock buffer in front of ``level_variance[64]`` and ``[89]`` (47 ps before the mean clock arrival), found no slew over 315 ps, and moved the output buffers onto their pins.
+
+Not run
+-------
+
+When this record was written the touch-up stage was still running, and the repair route, finishing, the own checks on the final layout and the whole sign-off run had not been run on run p17. Its figures therefore stand only for the stage databases named above, and every layout figure of the README is still run p16's. The rtl check was run on the cloning stage's database only.

@@ -2,7 +2,7 @@
 
 `ldpc_slice` is one downstream LDPC decoder slice of a 50G-PON ONU receiver, implemented as a flat ASAP7 block at 1.125 GHz (888 ps) with ten SRAM macros. It maps FFE samples to 4-bit channel LLRs with a context-dependent quadratic, decodes each 17,280-bit codeword of the LDPC(17280, 14592) code with four iterations of layered offset min-sum on 64 check-node lanes, and sends the information bits out at a fixed latency. An estimator refits the mapper coefficients from the decoded traffic and sends level targets back to the FFE.
 
-The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The current RTL is that of commit bea4291 and after, the reset change described under "Outline and RTL freeze"; the bench, coverage, mutants, the 128-lane runs and the four-state reset simulation pass on it. Its layout is run p16 (`runs/p16_reset_tree.rst`), built with `make` from synthesis through detailed routing, the ECO stage, the touch-up stage and the repair route. The touch-up stage mends setup by swapping 119 cells on the failing paths to their SLVT twins, delays the two early port registers' clock, buffers the slew misses, moves the output buffers onto their pins and patches hold, and routes only the nets that it changes; the repair route then clears the router's markers. Run p16's databases were lost with the machine that built them, so run p17 rebuilds the same RTL from synthesis with `make` (`runs/p17_rebuild.rst`). It repeats run p16 exactly through the repair stage and differs from global route on, and it has reached the ECO stage, so every layout figure below is still run p16's. A whole sign-off run on the final layout ended SIGNOFF OPEN: 27 checks passed, slack, electrical, clocks, routing and drc among them, and only rtl is open, on its two rows of `signoff/pending` ("Whole sign-off run"). The own checks pass: stage balance, port views, Vt mix, scan shift and pins on the final layout, and floorplan, fanout and reset on the stage databases and RTL that they read.
+The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The current RTL is that of commit bea4291 and after, the reset change described under "Outline and RTL freeze"; the bench, coverage, mutants, the 128-lane runs and the four-state reset simulation pass on it. Its layout is run p16 (`runs/p16_reset_tree.rst`), built with `make` from synthesis through detailed routing, the ECO stage, the touch-up stage and the repair route. The touch-up stage mends setup by swapping 119 cells on the failing paths to their SLVT twins, delays the two early port registers' clock, buffers the slew misses, moves the output buffers onto their pins and patches hold, and routes only the nets that it changes; the repair route then clears the router's markers. Run p16's databases were lost with the machine that built them, so run p17 rebuilds the same RTL from synthesis with `make` (`runs/p17_rebuild.rst`). It repeats run p16 exactly through the repair stage and differs from global route on, and it has been taken through the ECO stage into the touch-up stage, so every layout figure below is still run p16's. A whole sign-off run on the final layout ended SIGNOFF OPEN: 27 checks passed, slack, electrical, clocks, routing and drc among them, and only rtl is open, on its two rows of `signoff/pending` ("Whole sign-off run"). The own checks pass: stage balance, port views, Vt mix, scan shift and pins on the final layout, and floorplan, fanout and reset on the stage databases and RTL that they read.
 
 ![Layout of run p16](runs/layout_p16_final.png)
 
@@ -86,7 +86,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make check-stage-balance`, `make stage-map` | stage balance of the routed block from the register map, and the map regenerated from the RTL |
 | `make signoff` | the whole sign-off run and the project's own checks |
 
-From a clean checkout, `make finish ECO=0` took 3 h 33 min on run p11 with eight threads, with two trial global routes beside it: synthesis 4 min, floorplan to the tree 21 min, the repair stage 17 min, global route 85 min, detailed route 72 min and finishing 14 min. The ECO stage took 1 h 34 min and 1 h 40 min on runs p13 and p14, beside other runs (its detailed route from the guides 1 h 05 min and 1 h 09 min, peak 31.6 GB), and 1 h 11 min on run p15 after a 2 min extraction; on run p15 the extraction of its result took 2 min, the touch-up stage 39 min (peak 30.1 GB) and finishing with its three views 13 min, and a whole sign-off run took 4 h 26 min on run p5 and 1 h 49 min on run p16 (`-j 5`, its routing check the last to end), so `make signoff` is best run in two parts, `make finish` and then `make signoff`, which starts from the finished layout. Run p16, from an empty build folder with nothing else on the machine but short checks, took 4 min for synthesis, 24 min from the floorplan to the tree, 10 min for the repair stage, 66 min for global route, 76 min for detailed route, 2 min for extraction and 98 min for the ECO stage (router peak 30.2 GB). Its touch-up stage took 68 min (pin access 16 min, four starts of the router, peak 31.7 GB), the repair route 39 min and finishing 15 min.
+From a clean checkout, `make finish ECO=0` took 3 h 33 min on run p11 with eight threads, with two trial global routes beside it: synthesis 4 min, floorplan to the tree 21 min, the repair stage 17 min, global route 85 min, detailed route 72 min and finishing 14 min. The ECO stage took 1 h 34 min and 1 h 40 min on runs p13 and p14, beside other runs (its detailed route from the guides 1 h 05 min and 1 h 09 min, peak 31.6 GB), and 1 h 11 min on run p15 after a 2 min extraction; on run p15 the extraction of its result took 2 min, the touch-up stage 39 min (peak 30.1 GB) and finishing with its three views 13 min, and a whole sign-off run took 4 h 26 min on run p5 and 1 h 49 min on run p16 (`-j 5`, its routing check the last to end), so `make signoff` is best run in two parts, `make finish` and then `make signoff`, which starts from the finished layout. Run p16, from an empty build folder with nothing else on the machine but short checks, took 4 min for synthesis, 24 min from the floorplan to the tree, 10 min for the repair stage, 66 min for global route, 76 min for detailed route, 2 min for extraction and 98 min for the ECO stage (router peak 30.2 GB). Its touch-up stage took 68 min (pin access 16 min, four starts of the router, peak 31.7 GB), the repair route 39 min and finishing 15 min. Run p17, the same way on a new machine, took 4, 23, 12, 73 and 78 min for those stages, 2 min for extraction and 89 min for the ECO stage (router peak 30.3 GB).
 
 ## Layout of the repository
 
