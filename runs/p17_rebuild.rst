@@ -49,4 +49,4 @@ The detailed route from the guides left 72,637 violations after its first iterat
 Not run
 -------
 
-When this record was written the touch-up stage was still running, and the repair route, finishing, the own checks on the final layout and the whole sign-off run had not been run on run p17. Its figures therefore stand only for the stage databases named above, and every layout figure of the README is still run p16's. The rtl check was run on the cloning stage's database only.
+The touch-up stage was stopped by hand at 05:36 UTC, in the pin access before its detailed route, since it could not end before the session did. The next ``make handoff`` starts it again from the ECO stage's database. The repair route, finishing, the own checks on the final layout and the whole sign-off run had not been run on run p17. Its figures therefore stand only for the stage databases named above, and every layout figure of the README is still run p16's. The rtl check was run on the cloning stage's database only.

@@ -2,7 +2,7 @@
 
 `ldpc_slice` is one downstream LDPC decoder slice of a 50G-PON ONU receiver, implemented as a flat ASAP7 block at 1.125 GHz (888 ps) with ten SRAM macros. It maps FFE samples to 4-bit channel LLRs with a context-dependent quadratic, decodes each 17,280-bit codeword of the LDPC(17280, 14592) code with four iterations of layered offset min-sum on 64 check-node lanes, and sends the information bits out at a fixed latency. An estimator refits the mapper coefficients from the decoded traffic and sends level targets back to the FFE.
 
-The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The current RTL is that of commit bea4291 and after, the reset change described under "Outline and RTL freeze"; the bench, coverage, mutants, the 128-lane runs and the four-state reset simulation pass on it. Its layout is run p16 (`runs/p16_reset_tree.rst`), built with `make` from synthesis through detailed routing, the ECO stage, the touch-up stage and the repair route. The touch-up stage mends setup by swapping 119 cells on the failing paths to their SLVT twins, delays the two early port registers' clock, buffers the slew misses, moves the output buffers onto their pins and patches hold, and routes only the nets that it changes; the repair route then clears the router's markers. Run p16's databases were lost with the machine that built them, so run p17 rebuilds the same RTL from synthesis with `make` (`runs/p17_rebuild.rst`). It repeats run p16 exactly through the repair stage and differs from global route on, and it has been taken through the ECO stage into the touch-up stage, so every layout figure below is still run p16's. A whole sign-off run on the final layout ended SIGNOFF OPEN: 27 checks passed, slack, electrical, clocks, routing and drc among them, and only rtl is open, on its two rows of `signoff/pending` ("Whole sign-off run"). The own checks pass: stage balance, port views, Vt mix, scan shift and pins on the final layout, and floorplan, fanout and reset on the stage databases and RTL that they read.
+The design is **not signed off**. The table below gives each target with its measured value and the run that gave it, and `signoff/pending` lists every open item. The current RTL is that of commit bea4291 and after, the reset change described under "Outline and RTL freeze"; the bench, coverage, mutants, the 128-lane runs and the four-state reset simulation pass on it. Its layout is run p16 (`runs/p16_reset_tree.rst`), built with `make` from synthesis through detailed routing, the ECO stage, the touch-up stage and the repair route. The touch-up stage mends setup by swapping 119 cells on the failing paths to their SLVT twins, delays the two early port registers' clock, buffers the slew misses, moves the output buffers onto their pins and patches hold, and routes only the nets that it changes; the repair route then clears the router's markers. Run p16's databases were lost with the machine that built them, so run p17 rebuilds the same RTL from synthesis with `make` (`runs/p17_rebuild.rst`). It repeats run p16 exactly through the repair stage and differs from global route on, and it has been taken through the ECO stage, so every layout figure below is still run p16's. A whole sign-off run on the final layout ended SIGNOFF OPEN: 27 checks passed, slack, electrical, clocks, routing and drc among them, and only rtl is open, on its two rows of `signoff/pending` ("Whole sign-off run"). The own checks pass: stage balance, port views, Vt mix, scan shift and pins on the final layout, and floorplan, fanout and reset on the stage databases and RTL that they read.
 
 ![Layout of run p16](runs/layout_p16_final.png)
 
